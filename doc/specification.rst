@@ -1,0 +1,562 @@
+==========================
+TITLIS-IQC specification
+==========================
+
+1 Design
+========
+
+TITLIS-IQC corrects the IQ modulator of one SSB direct-detect transmit
+channel. It filters eight complex samples per core cycle on their way from
+the DSP to the DAC retimers, watches the image sideband through a monitor
+ADC, and closes six lock-in loops that trim modulator bias, I/Q skew, gain
+and phase. The block is one flat ASAP7 level, top module ``titlis_iqc``, at
+1.0625 GHz.
+
+The units are listed below. Each is one module, and the register map of
+section 9 controls them all.
+
+======================  ===========  ==================================================
+Unit                    Clock        Function
+======================  ===========  ==================================================
+tx_in                   core, gated  West input register, zeros while muted or invalid
+tx_align                core, gated  Lookahead and integer Q alignment, −8 to +7 samples
+tx_fir                  core, gated  Widely linear FIR, NTAPS taps on Q, one I-to-Q tap
+tx_coef                 core, gated  Active and shadow coefficient banks, slot swap
+tx_lane (4)             core, gated  Round, saturate, launch flops, lane gate, fclk
+tx_ctrl                 core         Mute, drain, park and wake sequence
+slot_timer              core         Transmit frame number, dither slots
+mon_capture             mon_clk      Capture register, word packing, write pointer
+mon_fbuf                core, gated  Frame buffer, pointer synchronizer, read side
+fft                     core, gated  128-point real FFT and bin power
+acc                     core, gated  Bin power sums per dither slot, eight macros
+est                     core, gated  Correlation, loop integrators, taps, bias words
+regs                    core, gated  Register file, core side of the handshake
+reg_port                cfg_clk      Register port, four-phase handshake
+======================  ===========  ==================================================
+
+NTAPS is 5. It sizes the design, and 4 or 6 are also supported. The centre
+tap is c = floor(NTAPS / 2).
+
+2 Number formats
+================
+
+All quantities are two's complement unless stated. A right shift written
+``>>>`` is arithmetic and rounds toward minus infinity. ``sat_n(x)`` limits
+x to the range of an n-bit signed value.
+
+=================  =====  =========================================
+Quantity           Bits   Format
+=================  =====  =========================================
+Sample I, Q         8     integer, −128 to 127
+Tap h[j], cross x  12     10 fractional bits, 1.0 = 1024
+Product            20     sample times tap
+FIR sum            23     sum of NTAPS + 1 products
+Bin power          24     unsigned
+Slot sum           32     unsigned
+Integrator         24     loop state
+Integrator value   12     integrator >>> 12
+=================  =====  =========================================
+
+3 Transmit path
+===============
+
+3.1 Samples and lanes
+---------------------
+
+Sample n of a vector (n = 0 is earliest) is tx_data[16n+7:16n] for I and
+tx_data[16n+15:16n+8] for Q. With tx_valid low, or while transmit is muted,
+the vector is replaced by zeros. Lane g drives
+
+  dac_data{g}[31:0] = {Q'[2g+1], I'[2g+1], Q'[2g], I'[2g]}
+
+so each lane carries two whole output samples.
+
+Samples are numbered across vectors as m = 8t + n, where t counts vectors
+at the west pins.
+
+3.2 Alignment
+-------------
+
+The ALIGN register holds a, from −8 to +7. The aligned streams are
+
+  Ia[m] = I[m − 8]
+  Qa[m] = Q[m − 8 − a]
+
+so Q moves a samples later than I for positive a and up to 8 samples
+earlier for negative a. The I stream waits one vector, which gives Q one
+vector of lookahead. The select takes its Q samples from a window of three
+vectors.
+
+3.3 Filter
+----------
+
+The output samples are
+
+  I'[m] = Ia[m − c]
+  Q'[m] = sat_8((S[m] + 512) >>> 10)
+  S[m]  = Σ_{j=0}^{NTAPS−1} h[j]·Qa[m − j] + x·Ia[m − c]
+
+Products are exact (20 bits) and the sum is exact (23 bits). The taps h[j]
+and the cross tap x are those of the active coefficient bank in the cycle in
+which the products of the output vector are formed. After reset the active
+bank holds h[c] = 1024, every other tap 0 and x = 0, so Q' equals Qa
+delayed by c samples.
+
+3.4 Pipeline and latency
+------------------------
+
+The pipeline has eight register stages.
+
+=====  ============================================================
+Stage  Content
+=====  ============================================================
+1      tx_in register
+1a     lookahead vector, the I stream's one-vector wait
+2      alignment select over the three-vector window
+3      partial products and first compression
+4      product completion and first adder level
+5      remaining adder levels
+6      round and saturate
+7      lane launch flops
+=====  ============================================================
+
+A vector present at the west pins in cycle t leaves the east pins in cycle
+t + 8. Output sample m' carries input sample m' − 8 − c, so the last c
+samples of each vector leave one vector later, in cycle t + 9. The transmit
+latency is therefore 8 cycles plus c samples, 9 cycles for the latest
+sample, for every ALIGN setting and every tap set. The data at the east
+pins change after a rising edge of dac_fclk{g} and are captured by the
+retimer on the next rising edge.
+
+3.5 Coefficient banks
+---------------------
+
+tx_coef holds an active bank and a shadow bank, each of NTAPS taps and the
+cross tap. The estimator writes the shadow bank one coefficient at a time
+and then marks the set complete. At a transmit slot boundary a complete set
+is copied into the active bank, and the boundary is then said to swap. A
+boundary with no complete set leaves the active bank as it is. A set is
+never copied while it is being written.
+
+3.6 Mute, park and wake
+-----------------------
+
+CTRL.tx_mute is set at reset. Setting it replaces the input by zeros at
+once. After 12 cycles, when zeros have reached the launch flops of every
+lane, the lane gates and the datapath gates close, dac_fclk0 to dac_fclk3
+stop low and STATUS.tx_parked is set. Clearing tx_mute opens the lane gates
+first, so that the parked zeros are launched and captured, then the
+datapath gates 2 cycles later, and 2 cycles after that the input is taken
+from tx_data again. The first and last vectors at the pins around a park
+are therefore zeros.
+
+4 Dither timing
+===============
+
+slot_timer counts transmit frames of 64 core cycles from reset. The frame
+number F is 8 bits and wraps. A dither slot lasts S frames, where S is 1, 2
+or 4 (SLOT_CFG), and slot s = (F / S) mod 16 is the dither phase of frame
+F. Frame F starts a slot when F mod S = 0. Because 256 is a multiple of 16
+S, slot numbers stay continuous across the wrap of F.
+
+Tone k has f_k cycles in 16 slots (TONE_CFG.freq, 1 to 7; 0 switches the
+tone off). The sine table has 16 entries,
+
+  SIN16[i] = round(127 · sin(2πi / 16))
+           = 0, 49, 90, 117, 127, 117, 90, 49, 0, −49, −90, −117, −127, −117, −90, −49
+  COS16[i] = SIN16[(i + 4) mod 16]
+
+and the dither value of tone k in slot s is
+
+  d_k[s] = (A_k · SIN16[(f_k · s) mod 16]) >>> 7
+
+where A_k is the tone's 11-bit unsigned amplitude (TONE_CFG.amp). A tone
+that is off has d_k[s] = 0.
+
+The six tones are numbered as below.
+
+===  ==========  ==================================
+k    Tone        Acts on
+===  ==========  ==================================
+0    bias I      bias_i
+1    bias Q      bias_q
+2    bias phase  bias_phase
+3    skew        fractional delay of the Q taps
+4    gain        gain of the Q taps
+5    phase       cross tap
+===  ==========  ==================================
+
+5 Monitor path
+==============
+
+5.1 Capture and frame buffer
+----------------------------
+
+mon_data carries four 8-bit real samples per mon_clk cycle, sample i in
+mon_data[8i+7:8i] with i = 0 earliest. The capture register takes every
+cycle. While the monitor runs (CTRL.mon_run, synchronized into mon_clk),
+two consecutive cycles are packed into one 64-bit word, the first cycle in
+bits 31:0, and the word is written into the frame buffer, a ring of 64
+words. The word write pointer is held in Gray code and crosses into
+core_clk through a two-flop synchronizer. A frame is 128 samples, which is
+16 words, 32 mon_clk cycles or exactly 64 core_clk cycles.
+
+The write pointer is cleared only while core_clk is also in reset, as seen
+through a synchronizer in mon_clk. A reset of mon_clk alone stops the
+writes but keeps the pointer, so the Gray code seen in core_clk never moves
+by more than one step.
+
+5.2 Read side and frame alignment
+---------------------------------
+
+The read side runs while the monitor runs. It aligns itself at monitor
+start and after a reset of either side. It waits for a transmit frame
+boundary, waits D = 4 · MON_DELAY core cycles more, and takes the word then
+being written as the first word of a frame. The frame takes the number F of
+that transmit frame as its label. Frames then follow as consecutive 16-word
+blocks with labels F + 1, F + 2 and so on. Each monitor frame thus starts
+within one word of the point D cycles after its transmit frame boundary,
+whatever the phase of mon_clk.
+
+The reader reads one word every four core cycles, at least two words behind
+the writer. Each word gives four complex samples, one per cycle,
+
+  z[n] = x[2n] + j·x[2n+1]
+
+so that a frame gives z[0] to z[63] in 64 cycles. If the synchronized
+pointer shows the reader closer than one word or further than 40 words
+behind the writer, the read side drops the frame in progress and aligns
+again. The first frame after each alignment is marked as a restart.
+
+6 Spectrum
+==========
+
+The FFT computes the power of bins 0 to 63 of the 128-point real DFT of
+each frame, X[k] = Σ x[i]·exp(−j2πik/128), through a 64-point complex
+transform of z.
+
+6.1 Complex transform
+---------------------
+
+The transform is a radix-2 decimation-in-frequency pipeline of six stages
+s = 0 to 5 with block length L = 64 / 2^s and half length H = L / 2. For
+every block base b and i = 0 to H − 1, stage s maps a = v[b + i] and
+e = v[b + i + H] to
+
+  v'[b + i]     = a + e
+  v'[b + i + H] = R((a − e) · W64^(i · 2^s))
+
+where W64^m = Wr − j·Wi with Wr = round(1024 · cos(2πm / 64)) and
+Wi = round(1024 · sin(2πm / 64)), ties away from zero, and R rounds a
+complex product to Q.10 per component:
+
+  R(p) = ((Re p + 512) >>> 10) + j·((Im p + 512) >>> 10)
+
+After stage 5, v holds Z[k] at position bitrev6(k), which is the order in
+which the pipeline delivers it. Components need at most 16 bits. The first
+stage's feedback delay of 32 complex words is the 32x46 macro.
+
+6.2 Real split and power
+------------------------
+
+For k = 0 to 63, with Z[64] taken as Z[0],
+
+  A = Z[k] + conj(Z[64 − k])
+  B = Z[k] − conj(Z[64 − k])
+  C = R(B · W128^k)
+  Xr = (Re A + Im C) >>> 1
+  Xi = (Im A − Re C) >>> 1
+  P[k] = min(2^24 − 1, (Xr² + Xi²) >> 4)
+
+W128^k is formed like W64^m with 128 in place of 64. Bins leave the FFT at
+most one per cycle, in any order, each with its index, the frame's label
+and its restart mark. The model in ``model/titlis_model.py`` gives P[k] bit
+for bit.
+
+7 Accumulators
+==============
+
+The accumulator adds each bin power into entry (s, k), where s is the slot
+of the frame's label. Slot s is stored in accumulator macro s mod 8, word
+k, bits 31:0 for s < 8 and bits 63:32 for s ≥ 8, written with the write
+mask. The first frame of a slot (F mod S = 0) writes the power, later
+frames write the sum plus the power, so no clear pass is needed. Sums are
+32-bit unsigned and cannot overflow, since 4 powers of 24 bits fit in 26
+bits.
+
+Every frame that reaches the accumulator is added, unless the loops hold.
+The accumulator counts the frames of each slot. On the last frame of a slot
+(F mod S = S − 1) the completed sums are passed to the estimator as they
+are written, bin by bin, and the slot is then reported done with its slot
+number, the label of its first frame and an ok mark. The mark is clear if
+the slot's first frame was not seen or fewer than S frames were added.
+
+FRAMES.accumulated counts frames added and FRAMES.skipped counts frames
+that arrived while the loops hold. Both wrap at 16 bits.
+
+A register read of ACC_DATA returns the sum of entry (ACC_ADDR.slot,
+ACC_ADDR.bin). It waits while the accumulator uses that macro's read port,
+which is at most one slot.
+
+8 Estimator
+===========
+
+8.1 Measurement period
+----------------------
+
+A measurement period is 16 consecutive transmit slots. It starts at the
+first slot boundary that swaps a set written after the estimator finished
+the previous period. After an update that is the boundary at which the new
+taps go live, so that a loop update never lands inside the period that
+measures its effect. Because every tone has whole cycles in any
+16 consecutive slots, the correlation over such a period needs no phase
+correction. The transmit period end is the boundary 16 slots after the
+start.
+
+The period is valid when all its 16 slots are reported done with the ok
+mark, in order, with first-frame labels F0 + S·i for i = 0 to 15. It is
+invalid if a slot is missing or not ok, if a frame marked as a restart
+arrives, if the loops hold during the period, or if it is the first period
+started after a reset of core_clk, after monitor start or after a loop
+release. An invalid period updates no integrator and counts in
+PERIODS.invalid. A valid period counts in PERIODS.updates.
+
+8.2 Correlation
+---------------
+
+TONE_MASK selects bins for each tone. While a slot's sums are passed, the
+estimator forms
+
+  P_k[s] = Σ_{bins b with mask_k[b] = 1} sum[s, b]      (32 bits, unsigned)
+
+and then adds, over the slots of the period,
+
+  I_k += P_k[s] · SIN16[(f_k · s) mod 16]
+  Q_k += P_k[s] · COS16[(f_k · s) mod 16]               (44 bits)
+
+where s is the slot number (not the index within the period).
+
+8.3 Loop update
+---------------
+
+At the end of a valid period, for each tone k that is on,
+
+  e_k    = I_k · COS16[p_k] + Q_k · SIN16[p_k]          (52 bits)
+  step_k = sat_24(e_k >>> sh_k)
+  integ_k = sat_24(integ_k + step_k)
+
+where p_k and sh_k are the tone's phase index and shift (TONE_CFG). A tone
+that is off keeps its integrator. The sign of the loop is set by p_k. The
+integrator value is v_k = integ_k >>> 12.
+
+8.4 Taps
+--------
+
+From τ = v_3, g = v_4 and the constants below, the tap sequence computes
+for each tap j
+
+  t1   = (C2[j] · τ) >>> 11
+  t2   = C1[j] + t1
+  t3   = (t2 · τ) >>> 11
+  u_j  = C0[j] + t3
+  h_j  = sat_12(u_j + ((u_j · g) >>> 11))
+  ds_j = sat_12(C1[j] + 2·t1)
+  dg_j = sat_12(u_j)
+
+and sets the base cross tap x = v_5. The constants are the Lagrange
+interpolator of order NTAPS − 1 at delay c + τ/2048, expanded to second
+order in τ and rounded to Q.10.
+
+=====  ======================================================  ================================================
+NTAPS  C1[0..NTAPS−1]                                           C2[0..NTAPS−1]
+=====  ======================================================  ================================================
+4      171, −1024, 512, 341                                     0, 512, −1024, 512
+5      85, −683, 0, 683, −85                                    −43, 683, −1280, 683, −43
+6      −34, 256, −1024, 341, 512, −51                           0, −43, 683, −1280, 683, −43
+=====  ======================================================  ================================================
+
+C0[c] = 1024 and every other C0[j] is 0. The sequence runs on one shared
+multiplier and ends within 256 cycles of its start. It works on its own
+copies and commits h_j, ds_j, dg_j and x in one cycle at its end, so a
+shadow set is always built from one complete base set.
+
+8.5 Dither sets and bias words
+------------------------------
+
+For each transmit slot s the estimator writes the shadow bank with
+
+  h'_j = sat_12(h_j + ((d_3[s] · ds_j) >>> 11) + ((d_4[s] · dg_j) >>> 11))
+  x'   = sat_12(x + d_5[s])
+
+and the bias words
+
+  bias_i     = sat_12(v_0 + d_0[s])
+  bias_q     = sat_12(v_1 + d_1[s])
+  bias_phase = sat_12(v_2 + d_2[s])
+
+The set for slot s is written in the last 48 cycles of slot s − 1, from
+the base set committed at that time, and marked complete. At the boundary
+of slot s it swaps into the active bank, and in the same cycle the bias
+outputs change and bias_strobe is high for one cycle. The dither set has
+its own multiplier, so it never waits for the tap sequence.
+
+8.6 Loop hold
+-------------
+
+CTRL.loop_hold is set at reset. Setting it lets the estimator finish the
+shadow set it is writing, which then swaps at the next boundary. After
+that no set is written, so the taps, the cross tap and the bias words stay
+as they are, the integrators hold, and the accumulator adds nothing.
+TONE_CFG, TONE_MASK, INTEG, SLOT_CFG and MON_DELAY are written only while
+the loops hold; writes at other times are ignored. A write of INTEG
+takes effect in the taps when the loops are released, because the tap
+sequence runs before the first set after a release.
+
+8.7 Tap update time
+-------------------
+
+The tap update is counted from the transmit period end to the first
+sample filtered with the new taps. The last frame of the period reaches
+the accumulator about D + 160 cycles after the period end, the update and
+tap sequence take at most 256 cycles more, and the set then goes live at
+the next slot boundary whose write window has not yet opened. With 4-frame
+slots and D = 252 the taps are ready after at most 668 cycles and go live
+at 768, against the limit of 1,024 cycles.
+
+9 Register port and register map
+================================
+
+9.1 Handshake
+-------------
+
+The register port is four-phase. The controller raises reg_req with
+reg_write, reg_addr and reg_wdata stable, the block raises reg_ack with
+reg_rdata valid, the controller drops reg_req, and the block drops reg_ack.
+The cfg_clk side captures every input and launches every output from
+cfg_clk flops. It owns reg_ack. It forwards a request to core_clk only
+while reg_req is high, reg_ack is low and the synchronized core acknowledge
+is low. It sets reg_ack when the synchronized core acknowledge rises, with
+the read data captured, then withdraws the forwarded request, and clears
+reg_ack only after reg_req is seen low.
+
+The core side performs each forwarded request once, when its synchronized
+request rises, and then raises its acknowledge. It drops the acknowledge
+when the request falls. If the request falls before the access is done,
+which a cfg_clk reset can cause, the access is cancelled. A reset of either
+side therefore can neither repeat a transfer nor pair an old acknowledge
+with a new request. No acknowledge is given while core_clk is in reset.
+
+9.2 Register map
+----------------
+
+Addresses are 32-bit word addresses. Unlisted addresses read 0 and ignore
+writes, and writes to read-only fields are ignored.
+
+=========  ============  ====  ======================================================
+Address    Name          Type  Fields
+=========  ============  ====  ======================================================
+0x00       ID            RO    0x5449_5100 + NTAPS
+0x01       CTRL          RW    [0] tx_mute (1), [1] mon_run (0), [2] loop_hold (1)
+0x02       STATUS        RO    [0] tx_parked, [1] mon_aligned, [2] period_active,
+                               [3] est_busy
+0x03       ALIGN         RW    [3:0] a, signed
+0x04       SLOT_CFG      RW    [1:0] 0: 1 frame, 1: 2 frames, 2 and 3: 4 frames
+0x05       MON_DELAY     RW    [5:0] D / 4
+0x06       PERIODS       RO    [15:0] updates, [31:16] invalid
+0x07       FRAMES        RO    [15:0] accumulated, [31:16] skipped
+0x08-0x0D  TONE_CFG_k    RW    [2:0] freq, [7:4] phase index, [13:8] shift,
+                               [26:16] amplitude
+0x10-0x1B  TONE_MASK     RW    0x10 + 2k: bins 31:0 of tone k, 0x11 + 2k: bins 63:32
+0x20-0x25  INTEG_k       RW    [23:0] integrator, read sign-extended
+0x28-...   TAP_j         RO    [11:0] active tap j, read sign-extended
+0x2F       CROSS         RO    [11:0] active cross tap, read sign-extended
+0x30       ACC_ADDR      RW    [9:6] slot, [5:0] bin
+0x31       ACC_DATA      RO    sum of the entry that ACC_ADDR selects
+=========  ============  ====  ======================================================
+
+Reset values are 0 except where given in parentheses.
+
+10 Clocks and gating
+====================
+
+==========  ============  ==========  =========================================
+Clock       Source        Period      Notes
+==========  ============  ==========  =========================================
+core_clk    east pin      941.18 ps   master
+fclk0..3    dac_fclk0..3  941.18 ps   generated from core_clk, edge-aligned
+mon_clk     south pin     1.882 ns    asynchronous to core_clk
+cfg_clk     north pin     8 ns        asynchronous
+==========  ============  ==========  =========================================
+
+Setup uncertainty is 3% of the period and hold uncertainty 8 ps. In scan
+shift every clock pin runs at 100 MHz.
+
+Clock gates are latch-based ICG cells behind one wrapper. The gate's enable
+flop stands beside it, and the synchronized reset of the domain is ORed
+into the enable, so that every gated flop samples its synchronous reset.
+scan_mode drives each gate's test enable. The gates are listed below.
+
+==============  ============================  ===================================
+Gate            Clocks                        Enabled
+==============  ============================  ===================================
+u_cg_tx_lo      tx_in to tx_fir, lanes 0, 1   transmit running or waking
+u_cg_tx_hi      tx_in to tx_fir, lanes 2, 3   transmit running or waking
+lane gates (4)  launch flops, dac_fclk{g}     lanes running
+u_cg_mon        read side and FFT             monitor running
+acc gate        accumulator and its macros    monitor running, or a register read
+est gate        estimator datapath            loops running, or work pending
+regs gate       register file                 a write
+coef gate       coefficient banks             a shadow write or a swap
+mon gate        word packing, write side      monitor running
+==============  ============================  ===================================
+
+11 Resets
+=========
+
+Each clock has its own active-low reset pin (core_rst_n, mon_rst_n,
+cfg_rst_n). Each is synchronized in its own domain by three plain flops
+without asynchronous clear, so that assertion as well as release is
+synchronous and a reset can never reach a gate enable in mid-cycle. Every
+other flop uses the synchronized reset synchronously, so every flop can be
+a scan flop. A clock must run while its reset is asserted.
+
+=============  ================  ===============================================
+Reset          Minimum length    Effect
+=============  ================  ===============================================
+core_rst_n     8 core_clk        every core_clk flop, the read side realigns,
+                                 the period in progress is invalid, no reg_ack
+mon_rst_n      8 mon_clk         capture and write side stop, the pointer is kept,
+                                 the read side realigns
+cfg_rst_n      8 cfg_clk         reg_ack low, forwarded request withdrawn,
+                                 the core side cancels a pending access
+=============  ================  ===============================================
+
+The minimum length covers the three synchronizer stages, the gate enable
+flop and two more cycles. A reset of one domain leaves the others running.
+
+12 Memories
+===========
+
+All ten macros are ASAP7 fakeregfile macros behind wrappers, with
+behavioural models in ``macros/``. Reads are registered: the data of a read
+in one cycle is valid after the next rising edge of the read clock.
+
+============  ==================  ===========================  ================================
+Instance      Macro               Clocks                       Use
+============  ==================  ===========================  ================================
+u_fbuf        fakeregfile_64x64   write mon_clk, read core_clk  frame buffer, four frames
+u_fft_delay   fakeregfile_32x46   core_clk                      first FFT stage delay
+u_acc0..7     fakeregfile_64x64   core_clk                      slot sums, two slots a macro
+============  ==================  ===========================  ================================
+
+The Liberty views are typical only. Sign-off derates them by 10%, and
+figures that rest on them are estimates.
+
+13 Modes
+========
+
+The functional mode ``func`` has scan_mode and scan_en low. The shift mode
+``shift`` has both high and every clock at 100 MHz. There are ten scan
+chains, eight on core_clk, one on mon_clk and one on cfg_clk, each at most
+1,200 flops, from scan_in[i] to scan_out[i]. Chains invert through the QN
+outputs of the scan flops. No chain ends on a synchronizer's first stage.
