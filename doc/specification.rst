@@ -67,6 +67,8 @@ Sample n of a vector (n = 0 is earliest) is tx_data[16n+7:16n] for I and
 tx_data[16n+15:16n+8] for Q. With tx_valid low, or while transmit is muted,
 the vector is replaced by zeros. Lane g drives
 
+::
+
   dac_data{g}[31:0] = {Q'[2g+1], I'[2g+1], Q'[2g], I'[2g]}
 
 so each lane carries two whole output samples.
@@ -78,6 +80,8 @@ at the west pins.
 -------------
 
 The ALIGN register holds a, from −8 to +7. The aligned streams are
+
+::
 
   Ia[m] = I[m − 8]
   Qa[m] = Q[m − 8 − a]
@@ -91,6 +95,8 @@ vectors.
 ----------
 
 The output samples are
+
+::
 
   I'[m] = Ia[m − c]
   Q'[m] = sat_8((S[m] + 512) >>> 10)
@@ -159,14 +165,18 @@ or 4 (SLOT_CFG), and slot s = (F / S) mod 16 is the dither phase of frame
 F. Frame F starts a slot when F mod S = 0. Because 256 is a multiple of 16
 S, slot numbers stay continuous across the wrap of F.
 
-Tone k has f_k cycles in 16 slots (TONE_CFG.freq, 1 to 7; 0 switches the
-tone off). The sine table has 16 entries,
+Tone k has f_k cycles in 16 slots (TONE_CFG.freq, 1 to 7, where 0 switches
+the tone off). The sine table has 16 entries,
+
+::
 
   SIN16[i] = round(127 · sin(2πi / 16))
            = 0, 49, 90, 117, 127, 117, 90, 49, 0, −49, −90, −117, −127, −117, −90, −49
   COS16[i] = SIN16[(i + 4) mod 16]
 
 and the dither value of tone k in slot s is
+
+::
 
   d_k[s] = (A_k · SIN16[(f_k · s) mod 16]) >>> 7
 
@@ -221,6 +231,8 @@ whatever the phase of mon_clk.
 The reader reads one word every four core cycles, at least two words behind
 the writer. Each word gives four complex samples, one per cycle,
 
+::
+
   z[n] = x[2n] + j·x[2n+1]
 
 so that a frame gives z[0] to z[63] in 64 cycles. If the synchronized
@@ -243,12 +255,16 @@ s = 0 to 5 with block length L = 64 / 2^s and half length H = L / 2. For
 every block base b and i = 0 to H − 1, stage s maps a = v[b + i] and
 e = v[b + i + H] to
 
+::
+
   v'[b + i]     = a + e
   v'[b + i + H] = R((a − e) · W64^(i · 2^s))
 
 where W64^m = Wr − j·Wi with Wr = round(1024 · cos(2πm / 64)) and
 Wi = round(1024 · sin(2πm / 64)), ties away from zero, and R rounds a
 complex product to Q.10 per component:
+
+::
 
   R(p) = ((Re p + 512) >>> 10) + j·((Im p + 512) >>> 10)
 
@@ -260,6 +276,8 @@ stage's feedback delay of 32 complex words is the 32x46 macro.
 ------------------------
 
 For k = 0 to 63, with Z[64] taken as Z[0],
+
+::
 
   A = Z[k] + conj(Z[64 − k])
   B = Z[k] − conj(Z[64 − k])
@@ -327,9 +345,13 @@ PERIODS.invalid. A valid period counts in PERIODS.updates.
 TONE_MASK selects bins for each tone. While a slot's sums are passed, the
 estimator forms
 
+::
+
   P_k[s] = Σ_{bins b with mask_k[b] = 1} sum[s, b]      (32 bits, unsigned)
 
 and then adds, over the slots of the period,
+
+::
 
   I_k += P_k[s] · SIN16[(f_k · s) mod 16]
   Q_k += P_k[s] · COS16[(f_k · s) mod 16]               (44 bits)
@@ -340,6 +362,8 @@ where s is the slot number (not the index within the period).
 ---------------
 
 At the end of a valid period, for each tone k that is on,
+
+::
 
   e_k    = I_k · COS16[p_k] + Q_k · SIN16[p_k]          (52 bits)
   step_k = sat_24(e_k >>> sh_k)
@@ -354,6 +378,8 @@ integrator value is v_k = integ_k >>> 12.
 
 From τ = v_3, g = v_4 and the constants below, the tap sequence computes
 for each tap j
+
+::
 
   t1   = (C2[j] · τ) >>> 11
   t2   = C1[j] + t1
@@ -385,10 +411,14 @@ shadow set is always built from one complete base set.
 
 For each transmit slot s the estimator writes the shadow bank with
 
+::
+
   h'_j = sat_12(h_j + ((d_3[s] · ds_j) >>> 11) + ((d_4[s] · dg_j) >>> 11))
   x'   = sat_12(x + d_5[s])
 
 and the bias words
+
+::
 
   bias_i     = sat_12(v_0 + d_0[s])
   bias_q     = sat_12(v_1 + d_1[s])
@@ -408,7 +438,7 @@ shadow set it is writing, which then swaps at the next boundary. After
 that no set is written, so the taps, the cross tap and the bias words stay
 as they are, the integrators hold, and the accumulator adds nothing.
 TONE_CFG, TONE_MASK, INTEG, SLOT_CFG and MON_DELAY are written only while
-the loops hold; writes at other times are ignored. A write of INTEG
+the loops hold, and writes at other times are ignored. A write of INTEG
 takes effect in the taps when the loops are released, because the tap
 sequence runs before the first set after a release.
 
@@ -468,13 +498,14 @@ Address    Name          Type  Fields
                                [26:16] amplitude
 0x10-0x1B  TONE_MASK     RW    0x10 + 2k: bins 31:0 of tone k, 0x11 + 2k: bins 63:32
 0x20-0x25  INTEG_k       RW    [23:0] integrator, read sign-extended
-0x28-...   TAP_j         RO    [11:0] active tap j, read sign-extended
+0x28+j     TAP_j         RO    [11:0] active tap j, read sign-extended
 0x2F       CROSS         RO    [11:0] active cross tap, read sign-extended
 0x30       ACC_ADDR      RW    [9:6] slot, [5:0] bin
 0x31       ACC_DATA      RO    sum of the entry that ACC_ADDR selects
 =========  ============  ====  ======================================================
 
-Reset values are 0 except where given in parentheses.
+Reset values are 0 except where given in parentheses. TAP_j and CROSS
+read the active bank, which resets as given in section 3.3.
 
 10 Clocks and gating
 ====================
@@ -538,16 +569,16 @@ flop and two more cycles. A reset of one domain leaves the others running.
 ===========
 
 All ten macros are ASAP7 fakeregfile macros behind wrappers, with
-behavioural models in ``macros/``. Reads are registered: the data of a read
-in one cycle is valid after the next rising edge of the read clock.
+behavioural models in ``macros/``. Reads are registered, so the data of a
+read in one cycle is valid after the next rising edge of the read clock.
 
-============  ==================  ===========================  ================================
-Instance      Macro               Clocks                       Use
-============  ==================  ===========================  ================================
+============  ==================  ============================  ================================
+Instance      Macro               Clocks                        Use
+============  ==================  ============================  ================================
 u_fbuf        fakeregfile_64x64   write mon_clk, read core_clk  frame buffer, four frames
 u_fft_delay   fakeregfile_32x46   core_clk                      first FFT stage delay
 u_acc0..7     fakeregfile_64x64   core_clk                      slot sums, two slots a macro
-============  ==================  ===========================  ================================
+============  ==================  ============================  ================================
 
 The Liberty views are typical only. Sign-off derates them by 10%, and
 figures that rest on them are estimates.
@@ -560,3 +591,214 @@ The functional mode ``func`` has scan_mode and scan_en low. The shift mode
 chains, eight on core_clk, one on mon_clk and one on cfg_clk, each at most
 1,200 flops, from scan_in[i] to scan_out[i]. Chains invert through the QN
 outputs of the scan flops. No chain ends on a synchronizer's first stage.
+
+14 Floorplan and clocking
+=========================
+
+14.1 Outline
+------------
+
+The block is a rectangle 1.2 times as high as it is wide, and its core is
+sized for 54% utilization at the start of placement. The core area follows
+from the cell and macro areas below. The standard-cell area is an estimate
+until the first synthesis, and the outline is recomputed from that
+netlist.
+
+=============================================================  ==============
+Item                                                           Area
+=============================================================  ==============
+Standard cells, about 50,000 at 0.134 µm² (first synthesis)    6,700 µm²
+9 × fakeregfile_64x64, 8.36 µm × 28.0 µm                       2,107 µm²
+1 × fakeregfile_32x46, 6.08 µm × 16.8 µm                       102 µm²
+Total                                                          8,909 µm²
+Core at 54% utilization                                        16,500 µm²
+=============================================================  ==============
+
+The core width is then √(16,500 / 1.2) ≈ 117.3 µm and its height
+1.2 × 117.3 ≈ 140.7 µm, which is 521 rows of 0.27 µm. The flow rounds both
+to the row and site grid. The macros take 13% of the core.
+
+14.2 Bands and macros
+---------------------
+
+The transmit path runs west to east through the northern 80.7 µm, with
+sample 0 at its south side and sample 7 at its north side, so that the
+pins on both edges follow sample order and lane 0 is the southern lane. The coefficient bank sits at the
+middle of the FIR and broadcasts its taps north and south to the 48
+multipliers. The register file and the bias registers form a strip along
+the north edge, and the estimator sits between the accumulators and the
+FIR, at the eastern end of the boundary between the bands.
+
+The monitor path fills the southern 60 µm, which holds two rows of 28 µm
+macros and a 4 µm channel between them (2 × 28 + 4 = 60). Data flow west to
+east through it. The monitor pins, the capture register and u_fbuf are at
+the south-west, the FFT with u_fft_delay is in the south centre, and the
+eight accumulator macros are at the south-east. The macros are placed as
+below.
+
+=============  ==============================================  ===========  ===================
+Instance       Position                                        Orientation  Signal pins face
+=============  ==============================================  ===========  ===================
+u_fbuf         south-west corner, flush with both edges        MY           east, read side
+u_fft_delay    south edge, centre                              R0           west, FFT stage 0
+u_acc0..3      southern row, flush with the south edge         MY, R0,      the pair's channel
+                                                               MY, R0
+u_acc4..7      northern row, 32 µm above the south edge        MY, R0,      the pair's channel
+                                                               MY, R0
+=============  ==============================================  ===========  ===================
+
+Each accumulator row holds two facing pairs, west to east. In a pair the
+MY macro has its pins on its east side and the R0 macro on its west side,
+so both face a common channel that holds the accumulate logic. Each
+channel starts at 8 µm (first synthesis), which makes the accumulator
+block 4 × 8.36 + 2 × 8 ≈ 50 µm wide and leaves about 67 µm in the west of
+the band for the frame buffer, the read side and the FFT. The eastern pair
+is flush with the east edge, and the backs of the two pairs meet across a
+narrow gap. The 4 µm channel between the rows stays open for cells and
+joins the pair channels. Only narrow gaps between macros get soft
+placement blockages. No macro is rotated by 90 degrees, because their pins
+and supply straps are on horizontal M4.
+
+14.3 Pins
+---------
+
+The pins are placed by edge as listed below, 433 in all.
+
+=====  =====  ================================================================
+Edge   Pins   Placement
+=====  =====  ================================================================
+West   129    tx_data over the transmit band, sample 0 at the south end,
+              tx_valid at the middle
+East   133    dac_data{g} and dac_fclk{g} in lane g's quarter of the
+              transmit band, group 0 at the south, dac_fclk{g} at the middle
+              of its group, core_clk below group 0 and just above the
+              monitor band
+South  56     mon_data, mon_clk and mon_rst_n at the south-west, the scan
+              ports along the rest of the edge
+North  115    bias words above the estimator, register port, cfg_clk,
+              cfg_rst_n and core_rst_n above the register file
+=====  =====  ================================================================
+
+Each lane group of 33 pins spans about 19 µm at a pitch of about 0.58 µm,
+beside a column of its 32 launch flops. The four groups leave the southern
+4 µm of the transmit band for core_clk, which puts its pin about 8 µm
+south of the middle of the east edge.
+
+14.4 Power grid and routing
+---------------------------
+
+VDD and VSS run as M1 and M2 rails along the rows and as M5 and M6 straps
+over the core. Macro grids join the macros' M4 straps to the M5 straps
+above them. Signals use M1 to M7, and the core_clk trunk uses M6 and M7.
+
+The static IR drop limit is 2.5% per rail at SS, which is 15.75 mV of the
+0.63 V supply on each of VDD and VSS. The ten macros are taken at 1.5 mW
+each, or 2.4 mA, and 23.8 mA together. The strap width and pitch are set
+from the first IR drop run on the first synthesized netlist.
+
+14.5 core_clk tree
+------------------
+
+The core_clk tree has one root buffer beside the east pin and a trunk on M6
+and M7, under a double-width rule, about 59 µm west and 8 µm north to the
+die centre. From there an H-tree reaches one clock gate per unit, placed at
+the unit's centroid with its enable flop beside it, and a local tree runs
+from each gate to its flops. The ungated leaves of section 10 hang from the
+H-tree directly. Clock buffers and gates are SLVT. The insertion budget at
+SS with 5% OCV is given below.
+
+=============================  ==========
+Segment                        Delay
+=============================  ==========
+Pin to root buffer             20 ps
+Trunk and H-tree               115 ps
+Clock gate                     40 ps
+Local tree                     85 ps
+Total                          260 ps
+Limit                          350 ps
+=============================  ==========
+
+This leaves a margin of 90 ps. The skew budget is 60 ps against the limit
+of 80 ps. The H-tree balances the gates, so the skew comes mainly from the
+differences between local trees, and both figures are set for the first
+clock tree synthesis and measured by the project's insertion and skew
+script after it and after routing.
+
+The mon_clk tree runs from the south-west pin to the capture register, the
+mon gate with the write side and the write port of u_fbuf, and the cfg_clk
+tree runs from the north pin to the register port. The mon_data budget is
+taken at the pin, so the mon_clk insertion to the capture register, plus
+that register's hold time, must stay below 242 ps plus the input path
+delay (the 0.25 ns hold less 8 ps of uncertainty). The capture register
+therefore sits beside the mon pins.
+
+14.6 East edge
+--------------
+
+Each lane's gate drives the lane's 32 launch flops and, through a
+delay-matched buffer chain, the driver of dac_fclk{g}. The launch flops,
+the port buffers and the fclk chain are SLVT, which keeps the paths after
+the gate near 105 ps at SS. The ±20 ps window between every data pin and
+the fclk pin of its group is divided as below.
+
+======================================================  ==========
+Share                                                   Skew
+======================================================  ==========
+OCV, 5% late data against 5% early clock, 0.1 × 105 ps  ±11 ps
+Cell and wire mismatch, corner tracking                 ±9 ps
+Total                                                   ±20 ps
+======================================================  ==========
+
+The data and the forwarded clock are compared as output skew (same edge,
+equal loads) at SS and FF with OCV by a project script, after clock tree
+synthesis and after routing. The sign-off budget is the retimer's 420 ps
+and +80 ps of output delay, which gives at least 473 ps of setup slack and
+52 ps of hold slack within the window.
+
+15 Budgets
+==========
+
+The main budgets are collected below. Figures marked as estimates are
+replaced by the measured figures from the first synthesis and the runs
+that follow it.
+
+=========================================  ===================================  ==================
+Item                                       Budget                               Limit
+=========================================  ===================================  ==================
+Transmit latency, latest sample            8 cycles plus c samples, 9 cycles,   ≤ 9 cycles
+                                           constant
+Tap update after the transmit period end   ready at 668 cycles, live at 768     ≤ 1,024 cycles
+Placed slow-corner WNS, trial netlist      ≥ −47 ps, 5% of the period           ≥ 0 at sign-off
+core_clk insertion                         260 ps                               ≤ 350 ps
+core_clk skew                              60 ps                                ≤ 80 ps
+East data to fclk                          ±11 ps OCV plus ±9 ps mismatch       ±20 ps
+Idle standard-cell power                   10% of full load (estimate)          ≤ 15%
+SLVT share of cells                        16% with the clock tree and the      ≤ 25%
+                                           east edge (estimate)
+Static IR drop, each rail                  from the first IR run                ≤ 2.5%
+=========================================  ===================================  ==================
+
+The tap update budget holds for every slot length. With 4-frame slots the
+write window of the boundary at 768 cycles opens at 720, so the estimator
+can end up to 52 cycles later than planned and still meet it. Later than
+that the taps go live at 1,024 cycles, which is still within the limit.
+Shorter slots have nearer boundaries and more margin.
+
+Idle means transmit muted, monitor stopped and loops holding. In idle the
+root, the trunk, the H-tree, the ungated leaves and leakage draw power, so
+the figure is taken from the testbench's idle phase. Power is taken at SS,
+where leakage is largest, so most cells are RVT and SLVT is kept for the
+clock tree, the east edge and critical paths.
+
+The port budgets leave the block the time below. Each is the period less
+the setup uncertainty and the external delay.
+
+=============  ====================  =================================================
+Ports          External delay        Left for the block
+=============  ====================  =================================================
+tx_*           425 ps input          488 ps to the setup of the input registers
+bias_*         470 ps output         443 ps from the clock at the output registers
+dac_data*      420 ps output         493 ps, or 473 ps with data 20 ps late
+mon_data*      0.94 ns input         886 ps to the setup of the capture register
+reg_*          3.2 ns in and out     4.56 ns
+=============  ====================  =================================================
