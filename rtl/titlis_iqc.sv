@@ -125,7 +125,7 @@ module titlis_iqc
   logic [INTEG_W-1:0]            integ_wr_data;
   logic [TONES-1:0][INTEG_W-1:0] integ;
   logic [NTAPS-1:0][COEF_W-1:0]  taps;
-  logic [COEF_W-1:0]             cross;
+  logic [COEF_W-1:0]             cross_tap;
   logic                          tx_parked;
   logic                          mon_aligned;
   logic                          period_active;
@@ -166,7 +166,7 @@ module titlis_iqc
     .integ_wr_data_o  (integ_wr_data),
     .integ_i          (integ),
     .taps_i           (taps),
-    .cross_i          (cross),
+    .cross_i          (cross_tap),
     .tx_parked_i      (tx_parked),
     .mon_aligned_i    (mon_aligned),
     .period_active_i  (period_active),
@@ -281,7 +281,7 @@ module titlis_iqc
     .pending_o    (coef_pending),
     .swap_o       (coef_swap),
     .taps_o       (taps),
-    .cross_o      (cross)
+    .cross_o      (cross_tap)
   );
 
   logic [SAMPLES-1:0][SAMPLE_W-1:0] fir_i;
@@ -294,7 +294,7 @@ module titlis_iqc
     .i_i    (aligned_i),
     .q_i    (aligned_q),
     .taps_i (taps),
-    .cross_i(cross),
+    .cross_i(cross_tap),
     .i_o    (fir_i),
     .q_o    (fir_q)
   );
