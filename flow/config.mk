@@ -1,0 +1,83 @@
+# ==============================================================================
+# config.mk : implementation flow settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design and platform
+# ------------------------------------------------------------------------------
+
+export DESIGN        = titlis_iqc
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export NUM_CORES    ?= 8
+export MACROS        = fakeregfile_64x64 fakeregfile_32x46
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The first threshold voltage gives the flops and tie cells. ABC aims well
+# below the clock period, because it sees no wires and no scan flops.
+export SYNTH_VT         ?= R L SL
+export SYNTH_PERIOD     ?= 500
+export SYNTH_BOOTH      ?= 0
+export SYNTH_ABC_DRIVER  = BUFx2_ASAP7_75t_R
+export SYNTH_ABC_LOAD    = 3.898
+export LCU_MAP           = $(PLATFORM_DIR)/../common/lcu_kogge_stone.v
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN only. Scan and clock gate
+# cells are placed by the flow, never by the mapper.
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* \
+                        DFFASRHQN* DHL* DLL*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_UTILIZATION ?= 54
+export CORE_ASPECT       = 1.2
+export SITE              = asap7sc7p5t
+export CORE_MARGIN       = 2.16
+
+# Two rows of 28 um macros and a 4 um channel, with the upper row on the
+# 2.16 um grid of rows and M4 tracks
+export MONITOR_BAND      = 60.4
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+export PIN_LAYER_H = M4
+export PIN_LAYER_V = M5
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+export MACRO_HALO        = 2.0
+export ACC_CHANNEL       = 12.0
+export MACRO_ROW_CHANNEL = 4.0
+
+# ------------------------------------------------------------------------------
+# Taps and power grid
+# ------------------------------------------------------------------------------
+
+export TAP_CELL      = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE  = 25
+export STRAP_PITCH   = 5.4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY  ?= 0.76
+export PLACE_PAD       = 1
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 20
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
