@@ -565,6 +565,12 @@ cfg_rst_n      8 cfg_clk         reg_ack low, forwarded request withdrawn,
 The minimum length covers the three synchronizer stages, the gate enable
 flop and two more cycles. A reset of one domain leaves the others running.
 
+When core_rst_n and cfg_rst_n are asserted together, as at power-up,
+core_rst_n must be released no earlier than cfg_rst_n. The cfg_clk side
+then has withdrawn any request that its random start state held before the
+core side leaves reset, and no access with a random address or data is
+performed.
+
 12 Memories
 ===========
 
