@@ -23,6 +23,8 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 export SDC_FILE      = constraints/flow.sdc
 SDC_FILES            = constraints/flow.sdc constraints/common.sdc
 
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 .PHONY: all synth floorplan gpl place report check_floorplan \
@@ -141,9 +143,13 @@ FLOORPLAN_SUMMARY = $(REPORT_DIR)/floorplan_summary.txt
 check_floorplan: $(FLOORPLAN_SUMMARY)
 	tclsh $(SCRIPTS)/check_floorplan.tcl $(FLOORPLAN_SUMMARY) flow/config.mk
 
-$(FLOORPLAN_SUMMARY): $(FLOW_DIR)/3_2_dpl.odb $(FLOW_DIR)/2_1_floorplan.odb $(SCRIPTS)/dump_floorplan.tcl
+# CI holds the globally placed database to the targets, a full run the
+# detailed placement.
+PLACED_DB ?= $(FLOW_DIR)/3_2_dpl.odb
+
+$(FLOORPLAN_SUMMARY): $(PLACED_DB) $(FLOW_DIR)/2_1_floorplan.odb $(SCRIPTS)/dump_floorplan.tcl FORCE
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	FLOORPLAN_DB=$(FLOW_DIR)/2_1_floorplan.odb IN_DB=$(FLOW_DIR)/3_2_dpl.odb SUMMARY=$@.tmp \
+	FLOORPLAN_DB=$(FLOW_DIR)/2_1_floorplan.odb IN_DB=$(PLACED_DB) SUMMARY=$@.tmp \
 	  $(OPENROAD) $(SCRIPTS)/dump_floorplan.tcl 2>&1 | tee $(LOG_DIR)/dump_floorplan.log
 	mv $@.tmp $@
 
@@ -164,3 +170,36 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Bench, model and sign-off
 # ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/titlis_iqc.toml
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: ci model_test xcheck function early signoff picture
+
+model_test:
+	python3 -m pytest -q model
+
+xcheck:
+	tests/xcheck/run_xcheck.sh
+	tests/xcheck/run_xcheck.sh --selftest
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(FLOW_DIR)/3_1_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_gpl.odb --out $(SIGNOFF_OUT)/early
+
+# The test command: model, four-state check, bench and mutants, the flow
+# through global placement, the early sign-off run and the floorplan check
+ci: model_test xcheck function early check_floorplan_case
+	$(MAKE) check_floorplan PLACED_DB=$(FLOW_DIR)/3_1_gpl.odb
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/titlis_iqc
+
+# Layout picture of the placed design, coloured by unit
+picture: $(REPORT_DIR)/placed.png
+
+$(REPORT_DIR)/placed.png: $(FLOW_DIR)/3_2_dpl.odb flow/scripts/dump_instances.tcl flow/scripts/picture.py
+	IN_DB=$< BOXES=$(REPORT_DIR)/boxes.txt $(OPENROAD) flow/scripts/dump_instances.tcl > $(LOG_DIR)/dump_instances.log 2>&1
+	$(PYTHON_EXE) flow/scripts/picture.py $(REPORT_DIR)/boxes.txt $@
