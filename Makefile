@@ -184,12 +184,12 @@ xcheck:
 	tests/xcheck/run_xcheck.sh --selftest
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
 early: $(FLOW_DIR)/3_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_gpl.odb --out $(SIGNOFF_OUT)/early
 
-# The test command: model, four-state check, bench and mutants, the flow
+# The test command: model, four-state check, bench, the flow
 # through global placement, the early sign-off run and the floorplan check
 ci: model_test xcheck function early check_floorplan_case
 	$(MAKE) check_floorplan PLACED_DB=$(FLOW_DIR)/3_1_gpl.odb

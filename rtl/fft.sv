@@ -89,6 +89,9 @@ module fft
     end
   end
 
+  // The label of a complete frame is held until the next frame completes,
+  // 64 cycles or more later, which is after the first bin of this frame has
+  // left even behind a full rate buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       done_label_q   <= '0;
@@ -229,8 +232,8 @@ module fft
   logic        first3;
   logic [12:0] re3;
   logic [12:0] im3;
-  logic [27:0] delay3_in;
-  logic [27:0] delay3_out;
+  logic [25:0] delay3_in;
+  logic [25:0] delay3_out;
 
   fft_stage #(
     .STAGE(3)
@@ -251,7 +254,7 @@ module fft
 
   fft_delay #(
     .LENGTH(4),
-    .WIDTH (28)
+    .WIDTH (26)
   ) u_delay3 (
     .clk   (clk),
     .data_i(delay3_in),

@@ -40,8 +40,10 @@ module fft_power (
     return row;
   endfunction
 
-  // The cross products of odd distance fill even columns and those of even
-  // distance fill odd columns, so they pair up into eight rows.
+  // A negative value is squared through its complement m, since (m + 1)^2
+  // is m^2 + 2m + 1. The cross products of odd distance fill even columns
+  // and those of even distance fill odd columns, so they pair up into eight
+  // rows.
   function automatic logic [8:0][29:0] square_rows(logic [14:0] value);
     logic        negative;
     logic [13:0] magnitude;
@@ -60,8 +62,6 @@ module fft_power (
     };
   endfunction
 
-  // A negative value is squared as its complement m, since (m + 1)^2 is
-  // m^2 + 2m + 1.
   logic [17:0][29:0] rows;
   logic [2:0][29:0]  rows_out;
   logic [2:0][29:0]  rows_q;

@@ -52,7 +52,9 @@ module fft_split (
 
   function automatic place_t place(logic [5:0] spot);
     place_t result;
-    result = '{self: 1'b0, upper: 1'b0, mask: 4'b0000};
+    result.self  = 1'b0;
+    result.upper = 1'b0;
+    result.mask  = 4'b0000;
     if (spot[5]) begin
       result.upper = spot[4];
       result.mask  = 4'b1111;
@@ -73,8 +75,8 @@ module fft_split (
     return result;
   endfunction
 
-  // The push is decoded one position ahead, and the partner is read from
-  // the stack one cycle ahead, two positions ahead.
+  // The push is decoded one position ahead. The partner is read one cycle
+  // early, so its entry is decoded two positions ahead.
   logic [5:0] next_position;
   logic [5:0] after_position;
   place_t     next_place;
@@ -315,12 +317,14 @@ module fft_split (
   // Rounded product
   // --------------------------------------------------------------------------
 
-  // C = R(B W). The rounding of -y for the mirrored bin differs from -Im C
-  // only where y + 512 is a multiple of 1024, which the tie flag marks.
+  // C = R(B W), added in two cycles: the 10 fraction bits first, keeping
+  // their carry, then the integer part. The rounding of -y for the mirrored
+  // bin differs from -Im C only where y + 512 is a multiple of 1024, which
+  // the tie flag marks.
   logic [1:0][SUM_W-1:0] x_pair;
   logic [1:0][SUM_W-1:0] y_pair;
-  logic signed [15:0]    c_re;
-  logic signed [15:0]    c_im;
+  logic                  x_carry;
+  logic                  y_carry;
   logic [9:0]            x_fraction_unused;
   logic [9:0]            y_fraction;
 
@@ -340,8 +344,46 @@ module fft_split (
     .rows_o(y_pair)
   );
 
-  assign {c_re, x_fraction_unused} = x_pair[0] + x_pair[1];
-  assign {c_im, y_fraction}        = y_pair[0] + y_pair[1];
+  assign {x_carry, x_fraction_unused} = {1'b0, x_pair[0][9:0]} + {1'b0, x_pair[1][9:0]};
+  assign {y_carry, y_fraction}        = {1'b0, y_pair[0][9:0]} + {1'b0, y_pair[1][9:0]};
+
+  logic [1:0][15:0]   x_high_q;
+  logic [1:0][15:0]   y_high_q;
+  logic               x_carry_q;
+  logic               y_carry_q;
+  logic               tie_d;
+  logic signed [15:0] a_re_f;
+  logic signed [15:0] a_im_f;
+  logic               even_f;
+  logic               odd_f;
+
+  always_ff @(posedge clk) begin
+    x_high_q  <= {x_pair[1][SUM_W-1:10], x_pair[0][SUM_W-1:10]};
+    y_high_q  <= {y_pair[1][SUM_W-1:10], y_pair[0][SUM_W-1:10]};
+    x_carry_q <= x_carry;
+    y_carry_q <= y_carry;
+    tie_d     <= y_fraction == '0;
+    a_re_f    <= a_re_d;
+    a_im_f    <= a_im_d;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      even_f <= 1'b0;
+      odd_f  <= 1'b0;
+    end else begin
+      even_f <= even_d;
+      odd_f  <= odd_d;
+    end
+  end
+
+  logic signed [15:0] c_re;
+  logic signed [15:0] c_im;
+  logic               x_carry_unused;
+  logic               y_carry_unused;
+
+  assign {c_re, x_carry_unused} = {x_high_q[0], 1'b1} + {x_high_q[1], x_carry_q};
+  assign {c_im, y_carry_unused} = {y_high_q[0], 1'b1} + {y_high_q[1], y_carry_q};
 
   logic signed [15:0] c_re_q;
   logic signed [15:0] c_im_q;
@@ -354,9 +396,9 @@ module fft_split (
   always_ff @(posedge clk) begin
     c_re_q <= c_re;
     c_im_q <= c_im;
-    tie_q  <= y_fraction == '0;
-    a_re_e <= a_re_d;
-    a_im_e <= a_im_d;
+    tie_q  <= tie_d;
+    a_re_e <= a_re_f;
+    a_im_e <= a_im_f;
   end
 
   always_ff @(posedge clk) begin
@@ -364,8 +406,8 @@ module fft_split (
       even_e <= 1'b0;
       odd_e  <= 1'b0;
     end else begin
-      even_e <= even_d;
-      odd_e  <= odd_d;
+      even_e <= even_f;
+      odd_e  <= odd_f;
     end
   end
 

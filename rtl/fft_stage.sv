@@ -6,7 +6,6 @@ module fft_stage #(
   parameter  int STAGE  = 0,
   localparam int IN_W   = (STAGE == 0) ? 8 : 9 + STAGE,
   localparam int DIFF_W = IN_W + 1,
-  localparam int HELD_W = (STAGE == 3) ? DIFF_W + 1 : DIFF_W,
   localparam int OUT_W  = 10 + STAGE
 ) (
   input  logic                clk,
@@ -15,8 +14,8 @@ module fft_stage #(
   input  logic                first_i,
   input  logic [IN_W-1:0]     re_i,
   input  logic [IN_W-1:0]     im_i,
-  output logic [2*HELD_W-1:0] delay_data_o,
-  input  logic [2*HELD_W-1:0] delay_data_i,
+  output logic [2*DIFF_W-1:0] delay_data_o,
+  input  logic [2*DIFF_W-1:0] delay_data_i,
   output logic                valid_o,
   output logic                first_o,
   output logic [OUT_W-1:0]    re_o,
@@ -48,9 +47,10 @@ module fft_stage #(
 
   // The difference of the second half of each block is stored turned by -j
   // where its twiddle lies in the second quadrant, so that every product
-  // uses a first-quadrant twiddle.
+  // uses a first-quadrant twiddle. The first sample of a frame stores no
+  // difference, so the registered index serves.
   if (STAGE < 5) begin : g_rotate
-    assign rotate = index[HALF_BIT-1];
+    assign rotate = index_q[HALF_BIT-1];
   end else begin : g_no_rotate
     assign rotate = 1'b0;
   end
@@ -59,10 +59,8 @@ module fft_stage #(
   // Butterfly
   // --------------------------------------------------------------------------
 
-  logic signed [HELD_W-1:0] held_re;
-  logic signed [HELD_W-1:0] held_im;
-  logic signed [DIFF_W-1:0] first_re;
-  logic signed [DIFF_W-1:0] first_im;
+  logic signed [DIFF_W-1:0] held_re;
+  logic signed [DIFF_W-1:0] held_im;
   logic signed [DIFF_W-1:0] input_re;
   logic signed [DIFF_W-1:0] input_im;
   logic signed [DIFF_W-1:0] sum_re;
@@ -74,41 +72,23 @@ module fft_stage #(
   logic signed [DIFF_W-1:0] diff_re;
   logic signed [DIFF_W-1:0] diff_im;
 
-  assign held_re  = delay_data_i[HELD_W-1:0];
-  assign held_im  = delay_data_i[2*HELD_W-1:HELD_W];
-  assign first_re = DIFF_W'(held_re);
-  assign first_im = DIFF_W'(held_im);
+  assign held_re  = delay_data_i[DIFF_W-1:0];
+  assign held_im  = delay_data_i[2*DIFF_W-1:DIFF_W];
   assign input_re = DIFF_W'($signed(re_i));
   assign input_im = DIFF_W'($signed(im_i));
 
-  assign sum_re = first_re + input_re;
-  assign sum_im = first_im + input_im;
+  assign sum_re = held_re + input_re;
+  assign sum_im = held_im + input_im;
 
-  assign minuend_re    = rotate ? first_im : first_re;
+  assign minuend_re    = rotate ? held_im : held_re;
   assign subtrahend_re = rotate ? input_im : input_re;
-  assign minuend_im    = rotate ? input_re : first_im;
-  assign subtrahend_im = rotate ? first_re : input_im;
+  assign minuend_im    = rotate ? input_re : held_im;
+  assign subtrahend_im = rotate ? held_re : input_im;
 
   assign diff_re = minuend_re - subtrahend_re;
   assign diff_im = minuend_im - subtrahend_im;
 
-  logic signed [HELD_W-1:0] stored_re;
-  logic signed [HELD_W-1:0] stored_im;
-
-  // Stage 3 stores the odd differences already as (re + im, im - re), the
-  // factors of the eighth-circle twiddle 724 - j724.
-  if (STAGE == 3) begin : g_store_eighth
-    logic scale;
-
-    assign scale     = index[0];
-    assign stored_re = scale ? HELD_W'(diff_re) + HELD_W'(diff_im) : HELD_W'(diff_re);
-    assign stored_im = scale ? HELD_W'(diff_im) - HELD_W'(diff_re) : HELD_W'(diff_im);
-  end else begin : g_store
-    assign stored_re = diff_re;
-    assign stored_im = diff_im;
-  end
-
-  assign delay_data_o = second ? {stored_im, stored_re} : {HELD_W'(input_im), HELD_W'(input_re)};
+  assign delay_data_o = second ? {diff_im, diff_re} : {input_im, input_re};
 
   // --------------------------------------------------------------------------
   // Output position
@@ -202,15 +182,15 @@ module fft_stage #(
       .SUM_W   (SUM_W),
       .CONSTANT(512)
     ) u_re_dot (
-      .data0_i   (held_re),
-      .one0_i    (cos_one_q),
-      .two0_i    (cos_two_q),
-      .neg0_i    (cos_neg_q),
-      .data1_i   (held_im),
-      .one1_i    (sin_one_q),
-      .two1_i    (sin_two_q),
-      .neg1_i    (sin_neg_q),
-      .rows_o    (re_rows)
+      .data0_i(held_re),
+      .one0_i (cos_one_q),
+      .two0_i (cos_two_q),
+      .neg0_i (cos_neg_q),
+      .data1_i(held_im),
+      .one1_i (sin_one_q),
+      .two1_i (sin_two_q),
+      .neg1_i (sin_neg_q),
+      .rows_o (re_rows)
     );
 
     // Negating every Booth digit of the sine gives the product with -sin.
@@ -219,15 +199,15 @@ module fft_stage #(
       .SUM_W   (SUM_W),
       .CONSTANT(512)
     ) u_im_dot (
-      .data0_i   (held_im),
-      .one0_i    (cos_one_q),
-      .two0_i    (cos_two_q),
-      .neg0_i    (cos_neg_q),
-      .data1_i   (held_re),
-      .one1_i    (sin_one_q),
-      .two1_i    (sin_two_q),
-      .neg1_i    (~sin_neg_q),
-      .rows_o    (im_rows)
+      .data0_i(held_im),
+      .one0_i (cos_one_q),
+      .two0_i (cos_two_q),
+      .neg0_i (cos_neg_q),
+      .data1_i(held_re),
+      .one1_i (sin_one_q),
+      .two1_i (sin_two_q),
+      .neg1_i (~sin_neg_q),
+      .rows_o (im_rows)
     );
 
     logic [2:0][SUM_W-1:0]    re_rows_q;
@@ -301,34 +281,42 @@ module fft_stage #(
   end else if (STAGE == 3) begin : g_eighth
     localparam int SUM_W = OUT_W + 10;
 
-    // 724 = 512 + 128 + 64 + 16 + 4 for odd butterflies, 1024 for even
-    // ones, with 512 for rounding
-    logic                  scale;
-    logic [SUM_W-1:0]      wide_re;
-    logic [SUM_W-1:0]      wide_im;
-    logic [5:0][SUM_W-1:0] re_rows;
-    logic [5:0][SUM_W-1:0] im_rows;
-    logic [1:0][SUM_W-1:0] re_pair;
-    logic [1:0][SUM_W-1:0] im_pair;
+    // Odd butterflies turn by 724 - j724, which gives 724 (re + im) and
+    // 724 (im - re), with 724 = 512 + 128 + 64 + 16 + 4. The -724 re term
+    // is 724 times the inverted value plus 724. Even butterflies keep the
+    // twiddle 1024. Every sum carries 512 for rounding.
+    logic                   scale;
+    logic [SUM_W-1:0]       wide_re;
+    logic [SUM_W-1:0]       wide_im;
+    logic [SUM_W-1:0]       inverted_re;
+    logic [10:0][SUM_W-1:0] re_rows;
+    logic [10:0][SUM_W-1:0] im_rows;
+    logic [1:0][SUM_W-1:0]  re_pair;
+    logic [1:0][SUM_W-1:0]  im_pair;
 
     // A frame start gives a sum, so the product may use the registered
     // position.
-    assign scale   = position_q[0];
-    assign wide_re = SUM_W'(held_re);
-    assign wide_im = SUM_W'(held_im);
+    assign scale       = position_q[0];
+    assign wide_re     = SUM_W'(held_re);
+    assign wide_im     = SUM_W'(held_im);
+    assign inverted_re = ~wide_re;
 
     always_comb begin
       if (scale) begin
-        re_rows = {wide_re << 9, wide_re << 7, wide_re << 6, wide_re << 4, wide_re << 2, SUM_W'(512)};
-        im_rows = {wide_im << 9, wide_im << 7, wide_im << 6, wide_im << 4, wide_im << 2, SUM_W'(512)};
+        re_rows = {wide_re << 9, wide_re << 7, wide_re << 6, wide_re << 4, wide_re << 2,
+                   wide_im << 9, wide_im << 7, wide_im << 6, wide_im << 4, wide_im << 2,
+                   SUM_W'(512)};
+        im_rows = {wide_im << 9, wide_im << 7, wide_im << 6, wide_im << 4, wide_im << 2,
+                   inverted_re << 9, inverted_re << 7, inverted_re << 6, inverted_re << 4,
+                   inverted_re << 2, SUM_W'(512 + 724)};
       end else begin
-        re_rows = {wide_re << 10, SUM_W'(0), SUM_W'(0), SUM_W'(0), SUM_W'(0), SUM_W'(512)};
-        im_rows = {wide_im << 10, SUM_W'(0), SUM_W'(0), SUM_W'(0), SUM_W'(0), SUM_W'(512)};
+        re_rows = {wide_re << 10, {9{SUM_W'(0)}}, SUM_W'(512)};
+        im_rows = {wide_im << 10, {9{SUM_W'(0)}}, SUM_W'(512)};
       end
     end
 
     fft_csa #(
-      .ROWS (6),
+      .ROWS (11),
       .WIDTH(SUM_W)
     ) u_re_csa (
       .rows_i(re_rows),
@@ -336,26 +324,15 @@ module fft_stage #(
     );
 
     fft_csa #(
-      .ROWS (6),
+      .ROWS (11),
       .WIDTH(SUM_W)
     ) u_im_csa (
       .rows_i(im_rows),
       .rows_o(im_pair)
     );
 
-    // The rounding fraction is added first, and only its carry is kept.
-    logic                     re_carry;
-    logic                     im_carry;
-    logic [9:0]               re_fraction_unused;
-    logic [9:0]               im_fraction_unused;
-
-    assign {re_carry, re_fraction_unused} = {1'b0, re_pair[0][9:0]} + {1'b0, re_pair[1][9:0]};
-    assign {im_carry, im_fraction_unused} = {1'b0, im_pair[0][9:0]} + {1'b0, im_pair[1][9:0]};
-
-    logic [1:0][OUT_W-1:0]    re_pair_q;
-    logic [1:0][OUT_W-1:0]    im_pair_q;
-    logic                     re_carry_q;
-    logic                     im_carry_q;
+    logic [1:0][SUM_W-1:0]    re_pair_q;
+    logic [1:0][SUM_W-1:0]    im_pair_q;
     logic signed [DIFF_W-1:0] sum_re_q;
     logic signed [DIFF_W-1:0] sum_im_q;
     logic                     use_sum_q;
@@ -363,13 +340,11 @@ module fft_stage #(
     logic                     first_q;
 
     always_ff @(posedge clk) begin
-      re_pair_q  <= {re_pair[1][SUM_W-1:10], re_pair[0][SUM_W-1:10]};
-      im_pair_q  <= {im_pair[1][SUM_W-1:10], im_pair[0][SUM_W-1:10]};
-      re_carry_q <= re_carry;
-      im_carry_q <= im_carry;
-      sum_re_q   <= sum_re;
-      sum_im_q   <= sum_im;
-      use_sum_q  <= use_sum;
+      re_pair_q <= re_pair;
+      im_pair_q <= im_pair;
+      sum_re_q  <= sum_re;
+      sum_im_q  <= sum_im;
+      use_sum_q <= use_sum;
     end
 
     always_ff @(posedge clk) begin
@@ -382,14 +357,14 @@ module fft_stage #(
       end
     end
 
-    // Carry-propagate add of the integer part
+    // Carry-propagate add
     logic [OUT_W-1:0] re_scaled;
     logic [OUT_W-1:0] im_scaled;
-    logic             re_carry_unused;
-    logic             im_carry_unused;
+    logic [9:0]       re_fraction_unused;
+    logic [9:0]       im_fraction_unused;
 
-    assign {re_scaled, re_carry_unused} = {re_pair_q[0], 1'b1} + {re_pair_q[1], re_carry_q};
-    assign {im_scaled, im_carry_unused} = {im_pair_q[0], 1'b1} + {im_pair_q[1], im_carry_q};
+    assign {re_scaled, re_fraction_unused} = re_pair_q[0] + re_pair_q[1];
+    assign {im_scaled, im_fraction_unused} = im_pair_q[0] + im_pair_q[1];
 
     always_ff @(posedge clk) begin
       re_o <= use_sum_q ? OUT_W'(sum_re_q) : re_scaled;

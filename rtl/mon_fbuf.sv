@@ -149,26 +149,33 @@ module mon_fbuf
           if (seen_q && frame_start_i) begin
             label_q   <= frame_num_i;
             restart_q <= 1'b1;
-            count_q   <= {delay_i, 2'b00} - 8'd1;
             if (delay_i == '0) begin
+              count_q <= '0;
               state_q <= FILL;
             end else begin
+              count_q <= {delay_i, 2'b00} - 8'd1;
               state_q <= DELAY;
             end
           end
         end
 
         DELAY: begin
-          count_q <= count_q - 8'd1;
           if (count_q == '0) begin
             state_q <= FILL;
+          end else begin
+            count_q <= count_q - 8'd1;
           end
         end
 
+        // A writer that stops before the first word is complete would leave
+        // a stale start, so the wait is limited to 32 cycles.
         FILL: begin
+          count_q <= count_q + 8'd1;
           if (distance >= 6'd2) begin
             read_q  <= 1'b1;
             state_q <= LEAD;
+          end else if (count_q[5]) begin
+            state_q <= IDLE;
           end
         end
 

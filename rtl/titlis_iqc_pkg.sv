@@ -8,7 +8,7 @@ package titlis_iqc_pkg;
   // Sizing
   // --------------------------------------------------------------------------
 
-  localparam int NTAPS       = 5;
+  localparam int NTAPS       = 4;
   localparam int CENTRE      = NTAPS / 2;
   localparam int LANES       = 4;
   localparam int SAMPLES     = 8;

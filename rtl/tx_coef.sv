@@ -27,23 +27,20 @@ module tx_coef
   // --------------------------------------------------------------------------
 
   // Writes pass one register on the free clock, because the bank gate opens
-  // one cycle after its enable. The done mark takes the same delay, so a set
-  // is complete in the shadow bank before it can swap.
+  // one cycle after its enable. A set is marked done at least one cycle after
+  // its last write, so the write is in the shadow bank before the set can swap.
   logic              wr_q;
   logic [2:0]        index_q;
   logic [COEF_W-1:0] data_q;
-  logic              done_q;
   logic              pending_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_q      <= 1'b0;
-      done_q    <= 1'b0;
       pending_q <= 1'b0;
     end else begin
       wr_q      <= wr_i;
-      done_q    <= set_done_i;
-      pending_q <= done_q | (pending_q & ~slot_start_i);
+      pending_q <= set_done_i | (pending_q & ~slot_start_i);
     end
   end
 
@@ -65,7 +62,7 @@ module tx_coef
   clock_gate u_cg_coef (
     .clk      (clk),
     .rst      (rst),
-    .en_i     (wr_i | done_q | pending_q),
+    .en_i     (wr_i | set_done_i | pending_q),
     .test_en_i(scan_mode),
     .gclk_o   (bank_clk)
   );

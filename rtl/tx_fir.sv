@@ -99,19 +99,15 @@ module tx_fir
   logic [SAMPLES-1:0][DIGITS-1:0] i_two;
   logic [SAMPLES-1:0][DIGITS-1:0] i_negate;
 
-  always_comb begin
-    for (int index = 0; index < WINDOW; index++) begin
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        {q_negate[index][digit], q_two[index][digit], q_one[index][digit]} = booth(q_window[index], digit);
-      end
+  for (genvar index = 0; index < WINDOW; index++) begin : g_q_booth
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+      assign {q_negate[index][digit], q_two[index][digit], q_one[index][digit]} = booth(q_window[index], digit);
     end
   end
 
-  always_comb begin
-    for (int index = 0; index < SAMPLES; index++) begin
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        {i_negate[index][digit], i_two[index][digit], i_one[index][digit]} = booth(i_window[index], digit);
-      end
+  for (genvar index = 0; index < SAMPLES; index++) begin : g_i_booth
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+      assign {i_negate[index][digit], i_two[index][digit], i_one[index][digit]} = booth(i_window[index], digit);
     end
   end
 

@@ -100,7 +100,13 @@ module tx_fir_sum
   localparam int ITEM_PASS   = 3;
   localparam int ITEM_OFFSET = 4;
 
-  typedef logic [STEPS:0][SUM_W:0][31:0] table_t;
+  localparam int ENTRY_W = 32;
+
+  typedef logic [(STEPS+1)*(SUM_W+1)*ENTRY_W-1:0] table_t;
+
+  function automatic int entry_index(int step, int column);
+    return step * (SUM_W + 1) + column;
+  endfunction
 
   // Column heights before each step, the full and half adders and passed
   // bits of each step, and where each column starts in its level. Each step
@@ -126,18 +132,18 @@ module tx_fir_sum
         full   = excess > 0 ? excess / 2 : 0;
         half   = excess > 0 ? excess % 2 : 0;
         case (item)
-          ITEM_HEIGHT: result[step][column] = height[column];
-          ITEM_FULL:   result[step][column] = full;
-          ITEM_HALF:   result[step][column] = half;
-          ITEM_PASS:   result[step][column] = height[column] - 3 * full - 2 * half;
-          default:     result[step][column] = start;
+          ITEM_HEIGHT: result[entry_index(step, column)*ENTRY_W +: ENTRY_W] = height[column];
+          ITEM_FULL:   result[entry_index(step, column)*ENTRY_W +: ENTRY_W] = full;
+          ITEM_HALF:   result[entry_index(step, column)*ENTRY_W +: ENTRY_W] = half;
+          ITEM_PASS:   result[entry_index(step, column)*ENTRY_W +: ENTRY_W] = height[column] - 3 * full - 2 * half;
+          default:     result[entry_index(step, column)*ENTRY_W +: ENTRY_W] = start;
         endcase
         start          += height[column];
         height[column] = height[column] - 2 * full - half + carries;
         carries        = full + half;
       end
       if (item == ITEM_OFFSET) begin
-        result[step][SUM_W] = start;
+        result[entry_index(step, SUM_W)*ENTRY_W +: ENTRY_W] = start;
       end
     end
     return result;
@@ -149,15 +155,19 @@ module tx_fir_sum
   localparam table_t PASS   = plan(ITEM_PASS);
   localparam table_t OFFSET = plan(ITEM_OFFSET);
 
+  function automatic int entry(table_t plan_table, int step, int column);
+    return int'(plan_table[entry_index(step, column)*ENTRY_W +: ENTRY_W]);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Partial products
   // --------------------------------------------------------------------------
 
-  logic [OFFSET[0][SUM_W]-1:0] start;
+  logic [entry(OFFSET, 0, SUM_W)-1:0] start;
 
   for (genvar column = 0; column < SUM_W; column++) begin : g_sign_fix
     if (SIGN_FIX[column]) begin : g_one
-      assign start[OFFSET[0][column]] = 1'b1;
+      assign start[entry(OFFSET, 0, column)] = 1'b1;
     end
   end
 
@@ -169,7 +179,7 @@ module tx_fir_sum
     assign double = {coef_i[product], 1'b0};
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      localparam int NEGATE_AT = OFFSET[0][2*digit] + int'(SIGN_FIX[2*digit]) + product;
+      localparam int NEGATE_AT = entry(OFFSET, 0, 2*digit) + int'(SIGN_FIX[2*digit]) + product;
 
       logic [ROW_W-1:0] magnitude;
       logic [ROW_W-1:0] row;
@@ -182,7 +192,7 @@ module tx_fir_sum
       for (genvar position = 0; position < ROW_W; position++) begin : g_bit
         localparam int COLUMN    = 2 * digit + position;
         localparam int NEGATIONS = COLUMN % 2 == 0 && COLUMN / 2 < DIGITS ? PRODUCTS : 0;
-        localparam int AT        = OFFSET[0][COLUMN] + int'(SIGN_FIX[COLUMN]) + NEGATIONS + PRODUCTS * rows_below(COLUMN, digit) + product;
+        localparam int AT        = entry(OFFSET, 0, COLUMN) + int'(SIGN_FIX[COLUMN]) + NEGATIONS + PRODUCTS * rows_below(COLUMN, digit) + product;
 
         if (position == ROW_W - 1) begin : g_sign
           assign start[AT] = ~row[position];
@@ -197,11 +207,14 @@ module tx_fir_sum
   // Adder tree
   // --------------------------------------------------------------------------
 
+  // Stage 3 holds the recoding, the coefficient broadcast, the partial
+  // products and the steps down to height 9. The last four steps fill
+  // stage 4 and the carry-propagate adder stage 5.
   localparam int STAGE3_STEPS = STEPS - 4;
 
   for (genvar step = 0; step < STEPS; step++) begin : g_step
-    logic [OFFSET[step][SUM_W]-1:0]   bits;
-    logic [OFFSET[step+1][SUM_W]-1:0] next;
+    logic [entry(OFFSET, step, SUM_W)-1:0]   bits;
+    logic [entry(OFFSET, step+1, SUM_W)-1:0] next;
 
     if (step == 0) begin : g_start
       assign bits = start;
@@ -215,13 +228,13 @@ module tx_fir_sum
 
     // next column: passed bits, half sums, carries in, full sums
     for (genvar column = 0; column < SUM_W; column++) begin : g_column
-      localparam int FULLS   = FULL[step][column];
-      localparam int HALVES  = HALF[step][column];
-      localparam int PASSED  = PASS[step][column];
-      localparam int CARRIES = column == 0 ? 0 : FULL[step][column-1] + HALF[step][column-1];
-      localparam int FROM    = OFFSET[step][column];
-      localparam int TO      = OFFSET[step+1][column];
-      localparam int CARRY   = column == SUM_W - 1 ? 0 : OFFSET[step+1][column+1] + PASS[step][column+1] + HALF[step][column+1];
+      localparam int FULLS   = entry(FULL, step, column);
+      localparam int HALVES  = entry(HALF, step, column);
+      localparam int PASSED  = entry(PASS, step, column);
+      localparam int CARRIES = column == 0 ? 0 : entry(FULL, step, column-1) + entry(HALF, step, column-1);
+      localparam int FROM    = entry(OFFSET, step, column);
+      localparam int TO      = entry(OFFSET, step+1, column);
+      localparam int CARRY   = column == SUM_W - 1 ? 0 : entry(OFFSET, step+1, column+1) + entry(PASS, step, column+1) + entry(HALF, step, column+1);
 
       if (PASSED > 0) begin : g_pass
         assign next[TO +: PASSED] = bits[FROM + 3 * FULLS + 2 * HALVES +: PASSED];
@@ -259,15 +272,15 @@ module tx_fir_sum
   logic [SUM_W-1:0] lower_q;
 
   for (genvar column = 0; column < SUM_W; column++) begin : g_rows
-    localparam int AT = OFFSET[STEPS][column];
+    localparam int AT = entry(OFFSET, STEPS, column);
 
-    if (HEIGHT[STEPS][column] > 0) begin : g_upper
+    if (entry(HEIGHT, STEPS, column) > 0) begin : g_upper
       assign upper[column] = g_step[STEPS-1].next[AT];
     end else begin : g_upper_zero
       assign upper[column] = 1'b0;
     end
 
-    if (HEIGHT[STEPS][column] > 1) begin : g_lower
+    if (entry(HEIGHT, STEPS, column) > 1) begin : g_lower
       assign lower[column] = g_step[STEPS-1].next[AT + 1];
     end else begin : g_lower_zero
       assign lower[column] = 1'b0;
