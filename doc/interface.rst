@@ -109,7 +109,7 @@ Lane g drives
 with dac_fclk{g}. The data change after a rising edge of dac_fclk{g} and
 are captured by the retimer on the next rising edge. A vector present at
 the west pins in cycle t leaves the east pins in cycle t + 8, and its last
-c samples leave in cycle t + 9 (c = 2 for NTAPS = 5). The latency is the
+c samples leave in cycle t + 9 (c = 2 for NTAPS = 4). The latency is the
 same for every ALIGN setting and every tap set.
 
 The timing at the pins of one group is given below. The setup and hold

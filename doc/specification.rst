@@ -34,8 +34,10 @@ regs                    core, gated  Register file, core side of the handshake
 reg_port                cfg_clk      Register port, four-phase handshake
 ======================  ===========  ==================================================
 
-NTAPS is 5. It sizes the design, and 4 or 6 are also supported. The centre
-tap is c = floor(NTAPS / 2).
+NTAPS is 4. It sizes the design, and 5 or 6 are also supported. The
+value was chosen from the first synthesis as the one that comes nearest the
+planned 50,000 placed cells. The centre tap is c = floor(NTAPS / 2), which
+is 2.
 
 2 Number formats
 ================
