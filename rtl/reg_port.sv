@@ -60,9 +60,11 @@ module reg_port (
   // Four-phase handshake
   // --------------------------------------------------------------------------
 
+  // The pin itself qualifies the completion, so that a controller that drops
+  // reg_req early, as one in reset does, never sees reg_ack rise afterwards.
   logic complete;
 
-  assign complete = request_q & xfer_req_o & core_ack;
+  assign complete = reg_req & request_q & xfer_req_o & core_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin

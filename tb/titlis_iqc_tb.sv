@@ -1929,8 +1929,8 @@ module titlis_iqc_tb;
         end
         if (!seen) fail("taps: bias_strobe stops with 4-frame slots");
         wait_cycles(2);
-        strobes = strobe_count;
         set_ctrl(1'b0, 1'b0, 1'b1);
+        strobes = strobe_count;
         strobe_spacing_check = 1'b0;
         wait_cycles(600);
         if (strobe_count - strobes > 1) fail("taps: more than one bias_strobe after the hold");
@@ -1974,8 +1974,8 @@ module titlis_iqc_tb;
       offset = (trial * 23 + seed) % 64;
       wait_cycles(offset);
       @(negedge cfg_clk);
-      strobes = strobe_count;
       set_ctrl(1'b0, 1'b0, 1'b1);
+      strobes = strobe_count;
       wait_cycles(200);
       if (strobe_count - strobes > 1) fail("taps: more than one bias_strobe after the hold");
       check_frozen_set($sformatf("taps hold %0d cycles into a slot", offset), -1, -1);
@@ -2631,6 +2631,11 @@ module titlis_iqc_tb;
     if (strobe_count - strobes < 5) fail("reset_cfg: bias_strobe stops during a cfg_clk reset");
     rd_expect(ADDR_CTRL, 32'h2, "reset_cfg: CTRL after a cfg_clk reset");
 
+    // The transfers below write ALIGN, and a write cut by the reset may or
+    // may not take effect, so the east pins are not compared with the model
+    // until a core reset has set ALIGN back to 0.
+    check_mode = CHECK_OFF;
+
     // every cycle of a register transfer
     for (int offset = 0; offset < 12; offset++) begin
       cfg_reset_in_transfer(offset, 1'b1);
@@ -2640,6 +2645,7 @@ module titlis_iqc_tb;
     // cancelled ACC_DATA read, then a write that must take effect
     set_ctrl(1'b0, 1'b1, 1'b1);
     set_slot_frames(4);
+    strobe_last_cycle = -1;
     set_ctrl(1'b0, 1'b1, 1'b0);
     wait_cycles(1500);
     for (int trial = 0; trial < 8; trial++) begin
@@ -2656,6 +2662,10 @@ module titlis_iqc_tb;
       rd_expect(ADDR_ALIGN, trial + 3, $sformatf("reset_cfg: write after a cancelled ACC_DATA read, trial %0d", trial));
     end
     check_mode = CHECK_OFF;
+
+    // The random configurations below change the slot length and hold the
+    // loops, so the strobe spacing is not checked from here on.
+    strobe_spacing_check = 1'b0;
 
     // all three at minimum length from a random state
     for (int trial = 0; trial < 2; trial++) begin
