@@ -143,8 +143,6 @@ FLOORPLAN_SUMMARY = $(REPORT_DIR)/floorplan_summary.txt
 check_floorplan: $(FLOORPLAN_SUMMARY)
 	tclsh $(SCRIPTS)/check_floorplan.tcl $(FLOORPLAN_SUMMARY) flow/config.mk
 
-# CI holds the globally placed database to the targets, a full run the
-# detailed placement.
 PLACED_DB ?= $(FLOW_DIR)/3_2_dpl.odb
 
 $(FLOORPLAN_SUMMARY): $(PLACED_DB) $(FLOW_DIR)/2_1_floorplan.odb $(SCRIPTS)/dump_floorplan.tcl FORCE
@@ -189,10 +187,12 @@ function:
 early: $(FLOW_DIR)/3_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_gpl.odb --out $(SIGNOFF_OUT)/early
 
-# The test command: model, four-state check, bench, the flow
-# through global placement, the early sign-off run and the floorplan check
+# The test command: model, four-state check, bench, the flow through
+# detailed placement, the early sign-off run and the floorplan check. The
+# check reads the legalized placement, because global placement leaves cells
+# in macro halos and its repair buffers unconnected to the supplies.
 ci: model_test xcheck function early check_floorplan_case
-	$(MAKE) check_floorplan PLACED_DB=$(FLOW_DIR)/3_1_gpl.odb
+	$(MAKE) check_floorplan
 
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/titlis_iqc
