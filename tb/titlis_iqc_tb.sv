@@ -75,6 +75,9 @@ module titlis_iqc_tb;
   // Workload checker distance behind the current cycle
   localparam int WORKLOAD_LAG = 700;
 
+  // Minimum length of every reset, in cycles of its own clock
+  localparam int RESET_MINIMUM = 8;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -173,10 +176,16 @@ module titlis_iqc_tb;
   end
 
   // mon_clk follows every core_clk rise after a fixed delay, so that it runs
-  // at exactly half the rate with a phase that the run chooses.
+  // at exactly half the rate with a phase that the run chooses. A stall stops
+  // it for an even number of core cycles, which keeps the phase.
+  int mon_stall_from = -1;
+  int mon_stall_cycles = 0;
+
   always @(posedge core_clk) begin
     if (mon_skip) begin
       mon_skip <= 1'b0;
+    end else if (mon_stall_from >= 0 && core_cycle >= mon_stall_from && core_cycle < mon_stall_from + mon_stall_cycles) begin
+      mon_clk <= mon_clk;
     end else begin
       mon_clk <= #(mon_offset_ns) ~mon_clk;
     end
@@ -597,15 +606,23 @@ module titlis_iqc_tb;
   int cfg_since_reset = 0;
   int bias_exempt_until = 0;
 
-  task automatic core_reset(input int length);
-    @(negedge core_clk);
+  task automatic core_reset_start();
     core_rst_n = 1'b0;
     bias_exempt_until = 1 << 30;
-    repeat (length) @(negedge core_clk);
+  endtask
+
+  task automatic core_reset_end();
     core_rst_n = 1'b1;
     core_release_cycle = core_cycle;
     bias_exempt_until = core_cycle + 8;
     core_model_reset();
+  endtask
+
+  task automatic core_reset(input int length);
+    @(negedge core_clk);
+    core_reset_start();
+    repeat (length) @(negedge core_clk);
+    core_reset_end();
   endtask
 
   task automatic mon_reset(input int length);
@@ -630,6 +647,16 @@ module titlis_iqc_tb;
     end
   end
 
+  // An interface is judged only once its reset has been held for the
+  // specification's minimum length, because before that the design may still
+  // show its random start state.
+  bit core_reset_done = 1'b0;
+  bit cfg_reset_done = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n && core_reset_length >= RESET_MINIMUM) core_reset_done = 1'b1;
+  end
+
   // ==========================================================================
   // Register port protocol checks
   // ==========================================================================
@@ -646,11 +673,12 @@ module titlis_iqc_tb;
       cfg_reset_length = 0;
       cfg_since_reset = cfg_since_reset + 1;
     end
-    if (reg_ack && !ack_previous) begin
+    if (cfg_reset_length >= RESET_MINIMUM) cfg_reset_done = 1'b1;
+    if (cfg_reset_done && reg_ack && !ack_previous) begin
       if (!req_previous) fail("register port: reg_ack rose without reg_req");
       if (core_reset_length > 40) fail("register port: reg_ack given while core_clk is in reset");
     end
-    if (!reg_ack && ack_previous && req_previous && cfg_rst_n && cfg_since_reset > 6) begin
+    if (cfg_reset_done && !reg_ack && ack_previous && req_previous && cfg_rst_n && cfg_since_reset > 6) begin
       fail("register port: reg_ack fell while reg_req was still high");
     end
     if (reg_ack && cfg_reset_length >= 5) fail("register port: reg_ack high during a cfg_clk reset");
@@ -748,7 +776,7 @@ module titlis_iqc_tb;
     int expected_i;
     int expected_q;
     int expected_phase;
-    if (core_rst_n && core_cycle > bias_exempt_until) begin
+    if (core_reset_done && core_rst_n && core_cycle > bias_exempt_until) begin
       if (bias_strobe) begin
         if (strobe_previous) fail("bias_strobe is high for more than one cycle");
         if (!grid_known) begin
@@ -898,12 +926,13 @@ module titlis_iqc_tb;
       if (fclk_rose[g]) fclk_rises[g]++;
     end
     out_live[index] = fclk_rose[0] && fclk_rose[1] && fclk_rose[2] && fclk_rose[3];
-    if ((fclk_rose[0] || fclk_rose[1] || fclk_rose[2] || fclk_rose[3]) && !out_live[index]) begin
+    if (core_reset_done && (fclk_rose[0] || fclk_rose[1] || fclk_rose[2] || fclk_rose[3]) && !out_live[index]) begin
       fail("dac_fclk0 to dac_fclk3 do not run together");
     end
     for (int g = 0; g < 4; g++) begin
       fclk_rose[g] = 1'b0;
     end
+    transmit_check();
   end
 
   // Section 3 model of one output vector
@@ -1063,7 +1092,9 @@ module titlis_iqc_tb;
     vectors_checked++;
   endfunction
 
-  always @(negedge core_clk) begin : transmit_check
+  // Called by east_sample once the current vector is stored, because two
+  // blocks on the same edge run in no fixed order.
+  function automatic void transmit_check();
     int index;
     index = core_cycle % VECTOR_HISTORY;
     if (check_mode == CHECK_FIXED && core_cycle >= check_from && out_live[index]) begin
@@ -1077,7 +1108,7 @@ module titlis_iqc_tb;
     end else if (check_mode == CHECK_WORKLOAD && core_cycle - WORKLOAD_LAG >= check_from) begin
       check_workload_vector(core_cycle - WORKLOAD_LAG);
     end
-  end
+  endfunction
 
   // ==========================================================================
   // Monitor stream
@@ -1316,6 +1347,24 @@ module titlis_iqc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.94118;
     void'($urandom(seed));
+
+    // driven ports at time 0, every reset asserted
+    core_clk = 1'b0;
+    mon_clk = 1'b0;
+    cfg_clk = 1'b0;
+    core_rst_n = 1'b0;
+    mon_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tx_data = '0;
+    tx_valid = 1'b0;
+    mon_data = '0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
     clear_history();
     mon_offset_ns = core_period_ns * (0.05 + 0.9 * $urandom_range(0, 1000) / 1000.0);
     cfg_start_ns = 8.0 * $urandom_range(1, 1000) / 1000.0;
@@ -1325,18 +1374,13 @@ module titlis_iqc_tb;
     clocks_on = 1'b1;
     if ($urandom_range(0, 1) == 1) mon_skip = 1'b1;
 
-    // resets
-    core_rst_n = 1'b0;
-    mon_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
+    // power-up, core_rst_n released after cfg_rst_n
     repeat (12) @(negedge cfg_clk);
+    if (core_reset_length < RESET_MINIMUM || cfg_reset_length < RESET_MINIMUM) fail("bench: power-up reset shorter than its minimum");
     mon_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     @(negedge core_clk);
-    core_rst_n = 1'b1;
-    core_release_cycle = core_cycle;
-    bias_exempt_until = core_cycle + 8;
-    core_model_reset();
+    core_reset_end();
     repeat (4) @(negedge cfg_clk);
 
     // design size
@@ -2068,6 +2112,68 @@ module titlis_iqc_tb;
     check_slot_sums(1, 1, -1, "4-frame slots, D 100");
     set_ctrl(ctrl_mute, 1'b1, 1'b0);
     frames_counters("monitor running", 1'b1);
+    monitor_stall();
+  endtask
+
+  // Waits for STATUS.period_active to rise, so that a period has just begun
+  task automatic wait_period_start(input string what);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      rd(ADDR_STATUS, status);
+      tries++;
+    end while (status[2] && tries < 40);
+    do begin
+      rd(ADDR_STATUS, status);
+      tries++;
+    end while (!status[2] && tries < 80);
+    if (!status[2]) fail($sformatf("%s: STATUS.period_active does not rise while the loops run", what));
+  endtask
+
+  // mon_clk stops in the middle of a frame, so the reader comes too close to
+  // the writer, drops the frame and aligns again. A second stop covers the
+  // first word of the next frame, so the wait for that word ends. The frames
+  // after both must start where the first alignment put them.
+  task automatic monitor_stall();
+    logic [31:0] status;
+    int updates;
+    int invalid;
+    int updates_after;
+    int invalid_after;
+    int boundary;
+    int first_word;
+
+    // steady periods first, then a stall early in one of them
+    set_ctrl(ctrl_mute, 1'b1, 1'b1);
+    set_slot_frames(1);
+    set_ctrl(ctrl_mute, 1'b1, 1'b0);
+    wait_cycles(64 * 16 * 2 + mon_delay_cycles + 400);
+    wait_period_start("monitor stall");
+    read_periods(updates, invalid);
+
+    // stop in mid-frame, up to just after a transmit frame boundary
+    boundary = frame_start(frame_at(core_cycle) + 3);
+    mon_stall_cycles = 40;
+    mon_stall_from = boundary - 36;
+    while (core_cycle < boundary + 4) @(negedge core_clk);
+    first_word = mon_base + 64 * floor_div(boundary + 64 + mon_delay_cycles + 32 - mon_base, 64);
+    mon_stall_cycles = 76;
+    mon_stall_from = first_word - 16;
+    rd(ADDR_STATUS, status);
+    if (status[1]) fail("monitor stall: STATUS.mon_aligned still set after mon_clk stopped in mid-frame");
+
+    // stop over the first word of the next frame
+    while (core_cycle < mon_stall_from + mon_stall_cycles) @(negedge core_clk);
+    mon_stall_from = -1;
+    rd(ADDR_STATUS, status);
+    if (mon_delay_cycles >= 64 && status[1]) fail("monitor stall: STATUS.mon_aligned set although mon_clk stopped over the first word");
+    wait_aligned("after mon_clk stops");
+    wait_cycles(64 * 16 * 3 + 2 * mon_delay_cycles + 600);
+    read_periods(updates_after, invalid_after);
+    if (invalid_after == invalid) fail("monitor stall: no period counted invalid after frames were dropped");
+    if (updates_after == updates) fail("monitor stall: no valid period after the read side aligned again");
+    calibrate_monitor("after mon_clk stops");
   endtask
 
   // ==========================================================================
@@ -2596,11 +2702,23 @@ module titlis_iqc_tb;
     rd_expect(ADDR_ID, ID_BASE + ntaps, $sformatf("reset_cfg: ID read after a cfg_clk reset at offset %0d", offset));
   endtask
 
-  task automatic all_resets(input string what);
+  // core_rst_n is released no earlier than cfg_rst_n. It is asserted with
+  // cfg_rst_n, or late, so that it lasts about its minimum length.
+  task automatic all_resets(input string what, input bit core_late);
     fork
-      core_reset(8);
-      mon_reset(8);
-      cfg_reset(8);
+      mon_reset(RESET_MINIMUM);
+      cfg_reset(RESET_MINIMUM);
+      begin
+        @(negedge cfg_clk);
+        if (core_late) begin
+          repeat (RESET_MINIMUM - 1) @(negedge cfg_clk);
+          @(negedge core_clk);
+        end
+        core_reset_start();
+        repeat (RESET_MINIMUM) @(negedge core_clk);
+        while (!cfg_rst_n) @(negedge core_clk);
+        core_reset_end();
+      end
     join
     wait_cycles(10);
     check_reset_values(what);
@@ -2680,7 +2798,7 @@ module titlis_iqc_tb;
       mon_mode = MON_RANDOM;
       wait_cycles($urandom_range(300, 900));
       wait_cycles($urandom_range(0, 40));
-      all_resets($sformatf("reset_cfg all resets together, trial %0d", trial));
+      all_resets($sformatf("reset_cfg all resets together, trial %0d", trial), trial == 1);
     end
 
     // function afterwards
