@@ -27,7 +27,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan gpl place report check_floorplan \
+.PHONY: all synth floorplan gpl place cts route final report check_floorplan \
         check_floorplan_case clean_flow FORCE
 
 all: place
@@ -109,30 +109,113 @@ $(FLOW_DIR)/2_6_scan.odb: $(FLOW_DIR)/2_6_scan.inputs
 # ------------------------------------------------------------------------------
 
 gpl: $(FLOW_DIR)/3_1_gpl.odb
-place: $(FLOW_DIR)/3_2_dpl.odb report check_floorplan
+place: $(FLOW_DIR)/3_3_dpl.odb report check_floorplan
 
 $(eval $(call inputs,3_1_gpl,PLACE_DENSITY PLACE_PAD SYNTH_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
   $(SCRIPTS)/global_place.tcl $(LOAD) $(FLOW_DIR)/2_6_scan.odb))
 $(FLOW_DIR)/3_1_gpl.odb: $(FLOW_DIR)/3_1_gpl.inputs
 	$(call openroad_stage,global_place,$(FLOW_DIR)/2_6_scan.odb)
 
-$(eval $(call inputs,3_2_dpl,PLACE_PAD SLEW_MARGIN CAP_MARGIN SYNTH_DONT_USE,\
-  $(SCRIPTS)/detail_place.tcl $(LOAD) $(FLOW_DIR)/3_1_gpl.odb))
-$(FLOW_DIR)/3_2_dpl.odb: $(FLOW_DIR)/3_2_dpl.inputs
-	$(call openroad_stage,detail_place,$(FLOW_DIR)/3_1_gpl.odb)
+$(eval $(call inputs,3_2_scan,,\
+  $(SCRIPTS)/scan_stitch.tcl $(LOAD) $(FLOW_DIR)/3_1_gpl.odb))
+$(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_2_scan.inputs
+	$(call openroad_stage,scan_stitch,$(FLOW_DIR)/3_1_gpl.odb)
+
+$(eval $(call inputs,3_3_dpl,PLACE_PAD SLEW_MARGIN CAP_MARGIN SYNTH_DONT_USE,\
+  $(SCRIPTS)/detail_place.tcl $(LOAD) $(FLOW_DIR)/3_2_scan.odb))
+$(FLOW_DIR)/3_3_dpl.odb: $(FLOW_DIR)/3_3_dpl.inputs
+	$(call openroad_stage,detail_place,$(FLOW_DIR)/3_2_scan.odb)
 
 report: $(REPORT_DIR)/place_timing_ss.txt $(REPORT_DIR)/place_timing_ff.txt
 
 $(eval $(call inputs,3_3_report,,\
-  $(SCRIPTS)/report_timing.tcl $(LOAD) $(FLOW_DIR)/3_2_dpl.odb))
+  $(SCRIPTS)/report_timing.tcl $(LOAD) $(FLOW_DIR)/3_3_dpl.odb))
 
 # One corner a session, so that generated clock latencies are not mixed
 $(REPORT_DIR)/place_timing_%.txt: $(FLOW_DIR)/3_3_report.inputs
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	IN_DB=$(FLOW_DIR)/3_2_dpl.odb CORNERS=$(shell echo $* | tr a-z A-Z) REPORT=$@.tmp \
+	IN_DB=$(FLOW_DIR)/3_3_dpl.odb CORNERS=$(shell echo $* | tr a-z A-Z) REPORT=$@.tmp \
 	  $(OPENROAD) $(SCRIPTS)/report_timing.tcl 2>&1 | tee $(LOG_DIR)/report_timing_$*.log > /dev/null
 	mv $@.tmp $@
 	@head -12 $@
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(FLOW_DIR)/4_2_repair.odb
+
+$(eval $(call inputs,4_1_cts,CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR CTS_MACRO_BUF CTS_LANE_GATE PLACE_PAD SYNTH_DONT_USE,\
+  $(SCRIPTS)/cts.tcl $(LOAD) $(FLOW_DIR)/3_3_dpl.odb))
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.inputs
+	$(call openroad_stage,cts,$(FLOW_DIR)/3_3_dpl.odb)
+
+$(eval $(call inputs,4_2_repair,SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION SLEW_MARGIN CAP_MARGIN PLACE_PAD SYNTH_DONT_USE,\
+  $(SCRIPTS)/cts_repair.tcl $(LOAD) $(FLOW_DIR)/4_1_cts.odb))
+$(FLOW_DIR)/4_2_repair.odb: $(FLOW_DIR)/4_2_repair.inputs
+	$(call openroad_stage,cts_repair,$(FLOW_DIR)/4_1_cts.odb)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+route: $(FLOW_DIR)/5_3_eco.odb
+
+$(eval $(call inputs,5_1_grt,MIN_TRUNK_LAYER GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION SLEW_MARGIN CAP_MARGIN SYNTH_DONT_USE,\
+  $(SCRIPTS)/global_route.tcl $(LOAD) $(FLOW_DIR)/4_2_repair.odb))
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs
+	$(call openroad_stage,global_route,$(FLOW_DIR)/4_2_repair.odb)
+
+$(eval $(call inputs,5_2_drt,MIN_TRUNK_LAYER DRT_END_ITER,\
+  $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/load.tcl $(FLOW_DIR)/5_1_grt.odb))
+$(FLOW_DIR)/5_2_drt.odb: $(FLOW_DIR)/5_2_drt.inputs
+	$(call openroad_stage,detail_route,$(FLOW_DIR)/5_1_grt.odb)
+
+$(eval $(call inputs,5_3_eco,MIN_TRUNK_LAYER DRT_END_ITER HOLD_MARGIN MAX_UTILIZATION SYNTH_DONT_USE,\
+  $(SCRIPTS)/eco.tcl $(LOAD) $(FLOW_DIR)/5_2_drt.odb))
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
+	$(call openroad_stage,eco,$(FLOW_DIR)/5_2_drt.odb)
+
+$(eval $(call inputs,5_4_fill,FILL_CELLS,\
+  $(SCRIPTS)/fill.tcl $(SCRIPTS)/load.tcl $(FLOW_DIR)/5_3_eco.odb))
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_4_fill.inputs
+	$(call openroad_stage,fill,$(FLOW_DIR)/5_3_eco.odb)
+
+# ------------------------------------------------------------------------------
+# Final views and GDS
+# ------------------------------------------------------------------------------
+
+export FINAL_DEF     = $(FLOW_DIR)/6_final.def
+export FINAL_NETLIST = $(FLOW_DIR)/6_final.v
+export FINAL_SPEF    = $(FLOW_DIR)/6_final.spef
+
+final: $(FLOW_DIR)/6_final.gds
+
+$(eval $(call inputs,6_final,,\
+  $(SCRIPTS)/final.tcl $(SCRIPTS)/load.tcl $(FLOW_DIR)/5_4_fill.odb))
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
+	$(call openroad_stage,final,$(FLOW_DIR)/5_4_fill.odb)
+
+# The macros have no layout of their own, so their cells stay empty in the GDS.
+KLAYOUT_LYT = $(FLOW_DIR)/klayout.lyt
+KIT_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(KLAYOUT_LYT): $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) /opt/orfs/flow/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(KIT_LEFS) --reference-dir $(abspath $(FLOW_DIR)) \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(KLAYOUT_LYT)
+	GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(FINAL_DEF) -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+	  -rd out_file=$@.tmp.gds -rd tech_file=$(KLAYOUT_LYT) \
+	  -rd layer_map="" \
+	  -r /opt/orfs/flow/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
+	mv $@.tmp.gds $@
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -143,7 +226,7 @@ FLOORPLAN_SUMMARY = $(REPORT_DIR)/floorplan_summary.txt
 check_floorplan: $(FLOORPLAN_SUMMARY)
 	tclsh $(SCRIPTS)/check_floorplan.tcl $(FLOORPLAN_SUMMARY) flow/config.mk
 
-PLACED_DB ?= $(FLOW_DIR)/3_2_dpl.odb
+PLACED_DB ?= $(FLOW_DIR)/3_3_dpl.odb
 
 $(FLOORPLAN_SUMMARY): $(PLACED_DB) $(FLOW_DIR)/2_1_floorplan.odb $(SCRIPTS)/dump_floorplan.tcl FORCE
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -158,12 +241,90 @@ check_floorplan_case:
 	  echo "check_floorplan passed a wrong pin side"; exit 1; \
 	fi
 	@grep "FAIL pin_side tx_data" $(LOG_DIR)/check_floorplan_case.log
+	@if tclsh $(SCRIPTS)/check_floorplan.tcl tests/cases/floorplan_broken_chain.txt \
+	    flow/config.mk > $(LOG_DIR)/check_floorplan_chain_case.log 2>&1; then \
+	  echo "check_floorplan passed a broken scan chain"; exit 1; \
+	fi
+	@grep "FAIL scan chain 3 is clocked by core_clk+mon_clk" $(LOG_DIR)/check_floorplan_chain_case.log
 	@echo "check_floorplan rejects tests/cases/floorplan_wrong_pin_side.txt as expected"
 
 clean_flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Project checks of targets that the sign-off command leaves out
+# ------------------------------------------------------------------------------
+
+FINAL_DB   ?= $(FLOW_DIR)/6_final.odb
+CHECK_SPEF ?= $(FINAL_SPEF)
+CHECK_SDC   = constraints/func.sdc
+CHECK_ENV   = SDC_FILE=$(CHECK_SDC)
+
+.PHONY: checks check_clock check_forwarded check_forwarded_ss check_forwarded_ff \
+        check_cells check_cases_placed check_cases_final
+
+checks: check_clock check_forwarded check_cells
+
+# $(call run_check,SCRIPT,REPORT,SETTINGS) keeps the log and shows the report
+define run_check
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@$(CHECK_ENV) $(3) REPORT=$(REPORT_DIR)/$(2).txt $(OPENROAD) $(SCRIPTS)/$(1).tcl \
+	  > $(LOG_DIR)/$(2).log 2>&1 || { cat $(REPORT_DIR)/$(2).txt; tail -3 $(LOG_DIR)/$(2).log; exit 1; }
+	@cat $(REPORT_DIR)/$(2).txt
+endef
+
+check_clock: $(FINAL_DB) $(subst %,ss,$(CHECK_SPEF))
+	$(call run_check,check_clock,check_clock,IN_DB=$(FINAL_DB) SPEF=$(subst %,ss,$(CHECK_SPEF)) CORNERS=SS)
+
+# One corner a session, so that generated clock latencies are not mixed
+check_forwarded: check_forwarded_ss check_forwarded_ff
+
+check_forwarded_ss check_forwarded_ff: check_forwarded_%: $(FINAL_DB) $(CHECK_SPEF)
+	$(call run_check,check_forwarded,check_forwarded_$*,IN_DB=$(FINAL_DB) SPEF=$(subst %,$*,$(CHECK_SPEF)) CORNERS=$(shell echo $* | tr a-z A-Z))
+
+check_cells: $(FINAL_DB)
+	$(call run_check,check_cells,check_cells,IN_DB=$(FINAL_DB))
+
+# $(call expect_failure,CASE,SCRIPT,SETTINGS,MESSAGE) runs a check that must
+# fail on the case with MESSAGE in its report
+define expect_failure
+	@mkdir -p $(LOG_DIR)/cases $(REPORT_DIR)
+	@if $(CHECK_ENV) $(3) REPORT=$(LOG_DIR)/cases/$(1).txt $(OPENROAD) $(SCRIPTS)/$(2).tcl \
+	    > $(LOG_DIR)/cases/$(1).log 2>&1; then \
+	  echo "$(2) passed the case $(1)"; exit 1; \
+	fi
+	@grep "$(4)" $(LOG_DIR)/cases/$(1).txt || \
+	  { echo "$(2) failed the case $(1) for another reason"; tail -5 $(LOG_DIR)/cases/$(1).log; exit 1; }
+	@echo "$(2) rejects the case $(1) as expected"
+endef
+
+TIGHT_SPEC = tests/cases/budgets_tight.rst
+
+# The placed database has no clock tree, which the clock checks must reject.
+check_cases_placed: $(PLACED_DB)
+	$(call expect_failure,clock_no_tree,check_clock,IN_DB=$(PLACED_DB) CORNERS=SS,FAIL no clock tree)
+	$(call expect_failure,forwarded_no_tree,check_forwarded,IN_DB=$(PLACED_DB) CORNERS=FF,FAIL no clock tree)
+	$(call expect_failure,cells_tight,check_cells,IN_DB=$(PLACED_DB) SPEC=$(TIGHT_SPEC),FAIL slvt share)
+
+check_cases_final: $(FINAL_DB) $(subst %,ss,$(CHECK_SPEF))
+	$(call expect_failure,clock_tight,check_clock,IN_DB=$(FINAL_DB) SPEF=$(subst %,ss,$(CHECK_SPEF)) CORNERS=SS SPEC=$(TIGHT_SPEC),FAIL skew)
+	$(call expect_failure,forwarded_tight,check_forwarded,IN_DB=$(FINAL_DB) SPEF=$(subst %,ss,$(CHECK_SPEF)) CORNERS=SS SPEC=$(TIGHT_SPEC),FAIL late)
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+.PHONY: scan_shift scan_shift_final
+
+# The self-test cuts one flop out of a chain, and the simulation must fail.
+scan_shift: $(FLOW_DIR)/3_2_scan.odb
+	tests/scan/run_shift.sh $(FLOW_DIR)/3_2_scan.odb $(REPORT_DIR)/scan_chains.txt
+	tests/scan/run_shift.sh --selftest $(FLOW_DIR)/3_2_scan.odb $(REPORT_DIR)/scan_chains.txt
+
+scan_shift_final: $(FLOW_DIR)/6_final.odb
+	tests/scan/run_shift.sh $(FINAL_NETLIST) $(REPORT_DIR)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Bench, model and sign-off
@@ -194,12 +355,12 @@ early: $(FLOW_DIR)/3_1_gpl.odb
 ci: model_test xcheck function early check_floorplan_case
 	$(MAKE) check_floorplan
 
-signoff: place
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/titlis_iqc
 
 # Layout picture of the placed design, coloured by unit
 picture: $(REPORT_DIR)/placed.png
 
-$(REPORT_DIR)/placed.png: $(FLOW_DIR)/3_2_dpl.odb flow/scripts/dump_instances.tcl flow/scripts/picture.py
+$(REPORT_DIR)/placed.png: $(FLOW_DIR)/3_3_dpl.odb flow/scripts/dump_instances.tcl flow/scripts/picture.py
 	IN_DB=$< BOXES=$(REPORT_DIR)/boxes.txt $(OPENROAD) flow/scripts/dump_instances.tcl > $(LOG_DIR)/dump_instances.log 2>&1
 	$(PYTHON_EXE) flow/scripts/picture.py $(REPORT_DIR)/boxes.txt $@

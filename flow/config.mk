@@ -81,3 +81,45 @@ export CAP_MARGIN      = 20
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# SLVT clock buffers keep insertion inside the budget, and a trunk buffer of
+# BUFx16f drives the whole die from the east pin.
+export CTS_ROOT_BUF         = BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST         = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_NDR              = root_only
+export CTS_MACRO_BUF        = BUFx8_ASAP7_75t_SL
+export CTS_LANE_GATE        = ICGx4_ASAP7_75t_SL
+
+# ------------------------------------------------------------------------------
+# Timing repair after the tree
+# ------------------------------------------------------------------------------
+
+# The register files need about 50 ps of hold at their inputs in every corner,
+# which the hold margin leaves room for.
+export SETUP_MARGIN     = 10
+export HOLD_MARGIN      = 10
+export MAX_UTILIZATION  = 70
+
+# ------------------------------------------------------------------------------
+# Global and detailed routing
+# ------------------------------------------------------------------------------
+
+export MIN_TRUNK_LAYER  = M6
+export GRT_ADJUST_M2    = 0.40
+export GRT_ADJUST_M3    = 0.30
+export GRT_ADJUST_UPPER = 0.20
+export DRT_END_ITER     = 64
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
+                    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                    FILLERxp5_ASAP7_75t_R

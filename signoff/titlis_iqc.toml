@@ -6,7 +6,7 @@ include = "signoff/titlis_iqc.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/synth/titlis_iqc.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
@@ -43,6 +43,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
 
 # ------------------------------------------------------------------------------
 # Ports the specification leaves without a budget
@@ -96,3 +101,22 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fft_dot"
+text   = ["2'b11: rows[12]"]
+reason = "every instance takes its first coefficient from a nonnegative 11-bit twiddle, so the top Booth digit of that operand never negates"
+
+[[coverage.exclude]]
+module = "fft_rate"
+text   = ["value[16:14] == 3'b000"]
+reason = "a bin component is at most the sum of the 128 sample magnitudes, 16384, and only bin 0 with every sample at -128 reaches it, which fits in 15 bits"
+
+[[coverage.exclude]]
+module = "mon_fbuf"
+text   = ["default: begin"]
+reason = "the read-side state leaves reset in IDLE and only moves between the five listed codes"

@@ -48,6 +48,8 @@ set macros      {}
 set intruders   ""
 set scan        [dict create]
 set plain       ""
+set traced      [dict create]
+set unstitched  ""
 set supply      ""
 
 set stream [open $summary_file]
@@ -65,6 +67,10 @@ foreach line [split [read $stream] \n] {
     {^halo_intruders (\d+)$}              { set intruders [lindex $match 1] }
     {^scan_flops (\S+) (\d+)$}            { dict set scan [lindex $match 1] [lindex $match 2] }
     {^plain_flops (\d+)$}                 { set plain [lindex $match 1] }
+    {^scan_chain (\d+) (\S+) (\S+) (\d+) lockups (\d+) ends_on_synchronizer ([01])$} {
+      dict set traced [lindex $match 1] [lrange $match 2 6]
+    }
+    {^unstitched_flops (\d+)$}            { set unstitched [lindex $match 1] }
     {^unconnected_supply_pins (\d+)$}     { set supply [lindex $match 1] }
     default { fail "summary: line not understood: $line" }
   }
@@ -72,7 +78,8 @@ foreach line [split [read $stream] \n] {
 close $stream
 
 foreach {name value} [list utilization $utilization core $core pins $pins macros $macros \
-    halo_intruders $intruders scan_flops $scan plain_flops $plain supply_pins $supply] {
+    halo_intruders $intruders scan_flops $scan plain_flops $plain scan_chains $traced \
+    unstitched_flops $unstitched supply_pins $supply] {
   if {$value eq ""} {
     fail "summary: no $name"
   }
@@ -222,6 +229,44 @@ foreach domain [dict keys $chains] {
 }
 if {$plain ne "" && $plain > 0} {
   fail "$plain flops without a scan twin"
+}
+
+# Chains as stitched, traced from scan_out[i] back to scan_in[i]
+set planned_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk mon_clk cfg_clk}
+set earlier [llength $failures]
+set total 0
+dict for {index chain} $traced {
+  lassign $chain source clock length lockups ends_on_synchronizer
+  incr total $length
+  if {$index >= [llength $planned_clocks]} {
+    fail "scan chain $index is not in the plan"
+    continue
+  }
+  if {$source ne "scan_in\[$index\]"} {
+    fail "scan chain $index starts at $source, not at scan_in\[$index\]"
+  }
+  if {$clock ne [lindex $planned_clocks $index]} {
+    fail "scan chain $index is clocked by $clock, planned [lindex $planned_clocks $index]"
+  }
+  if {$length == 0 || $length > 1200} {
+    fail "scan chain $index holds $length flops, 1 to 1200 allowed"
+  }
+  if {$ends_on_synchronizer} {
+    fail "scan chain $index ends on a synchronizer's first stage"
+  }
+}
+if {[dict size $traced] != [llength $planned_clocks]} {
+  fail "[dict size $traced] scan chains traced, planned [llength $planned_clocks]"
+}
+set flops [tcl::mathop::+ 0 {*}[dict values $scan]]
+if {[dict size $traced] && $total != $flops} {
+  fail "scan chains hold $total flops of $flops"
+}
+if {$unstitched ne "" && $unstitched > 0} {
+  fail "$unstitched scan flops on no chain"
+}
+if {[dict size $traced] && [llength $failures] == $earlier} {
+  pass "[dict size $traced] scan chains traced, $total flops"
 }
 if {$supply ne "" && $supply > 0} {
   fail "$supply supply pins without a net"

@@ -85,12 +85,13 @@ foreach macro [$block getInsts] {
 }
 puts $summary "halo_intruders $intruders"
 
-# Scan flops by the clock that reaches them, and flops left without a twin
+# Scan flops by the clock that reaches them, and flops left without a twin.
+# Latches are the chains' lockups, counted below.
 set domains [dict create]
 set plain 0
 foreach inst [all_registers -cells] {
   set master [get_property $inst ref_name]
-  if {[string match fakeregfile_* $master] || [string match ICG* $master]} continue
+  if {[string match fakeregfile_* $master] || [string match ICG* $master] || [string match DLL* $master]} continue
   if {![string match SDFH* $master]} {
     incr plain
     continue
@@ -103,6 +104,77 @@ dict for {domain count} $domains {
   puts $summary "scan_flops $domain $count"
 }
 puts $summary "plain_flops $plain"
+
+# Scan chains traced back from each scan output through buffers, SI pins and
+# lockup latches to the scan input that feeds them
+set scan_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    lappend scan_outputs [$bterm getName]
+  }
+}
+set stitched [dict create]
+foreach port [lsort -dictionary $scan_outputs] {
+  regexp {\[(\d+)\]} $port -> index
+  set net [[$block findBTerm $port] getNet]
+  set flops {}
+  set lockups 0
+  set source ""
+  while {$source eq "" && $net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set source [$bterm getName]
+      }
+    }
+    if {$source ne ""} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set source undriven
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DLL* $master]} {
+      incr lockups
+      set net [[$inst findITerm D] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set source [regsub -all {\s} $master _]
+      break
+    }
+    if {[llength $flops] > 100000} {
+      set source loop
+      break
+    }
+  }
+  if {$source eq ""} {
+    set source unconnected
+  }
+
+  set clocks {}
+  foreach flop $flops {
+    dict set stitched [$flop getName] 1
+    foreach clock [get_property [get_pins [$flop getName]/CLK] clocks] {
+      lappend clocks [get_name $clock]
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  set clock [expr {[llength $clocks] ? [join $clocks +] : "none"}]
+  set last_stage [expr {[llength $flops] && [regexp {sync_q\\?\[0\\?\]_reg$} [[lindex $flops end] getName]]}]
+  puts $summary "scan_chain $index $source $clock [llength $flops] lockups $lockups ends_on_synchronizer $last_stage"
+}
+
+set unstitched 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]]} {
+    incr unstitched
+  }
+}
+puts $summary "unstitched_flops $unstitched"
 
 # Supply pins without a net
 set unconnected 0

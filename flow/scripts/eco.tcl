@@ -1,0 +1,95 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+load_stage
+set_propagated_clock [all_clocks]
+set_dont_use $::env(SYNTH_DONT_USE)
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# The lane data's hold against its forwarded clock is judged one corner at a
+# time, so those endpoints are left out here.
+proc worst_slack {side} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $side -group_path_count 200 -unique_paths_to_endpoint] {
+    if {[string match dac_data* [get_full_name [get_property $path endpoint]]]} continue
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set setup_slack [worst_slack max]
+set hold_slack  [worst_slack min]
+puts "routed worst setup slack [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+
+# ------------------------------------------------------------------------------
+# Repair, placement and incremental routing
+# ------------------------------------------------------------------------------
+
+# The round runs only where routed timing misses, since each detailed route
+# costs minutes even for a few cells. Extraction dropped the router's patches
+# from this session, so an unchanged database is passed on as read.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  file copy -force $::env(IN_DB) $::env(OUT_DB)
+  exit
+}
+
+# Cells in place are locked, so that only new and resized cells move.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+set_dont_touch [forwarded_nets]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets on a new or resized cell lose their wires, so that the router
+# connects them again.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco cells changed or added: $changed"
+global_connect
+global_route -end_incremental
+
+detailed_route \
+  -output_drc $::env(REPORT_DIR)/drc_eco.rpt \
+  -droute_end_iter $::env(DRT_END_ITER) \
+  -verbose 1
+
+save_stage
