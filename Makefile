@@ -343,17 +343,24 @@ xcheck:
 	tests/xcheck/run_xcheck.sh --selftest
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/function
 
 early: $(FLOW_DIR)/3_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_gpl.odb --out $(SIGNOFF_OUT)/early
 
-# The test command: model, four-state check, bench, the flow through
-# detailed placement, the early sign-off run and the floorplan check. The
-# check reads the legalized placement, because global placement leaves cells
-# in macro halos and its repair buffers unconnected to the supplies.
-ci: model_test xcheck function early check_floorplan_case
-	$(MAKE) check_floorplan
+# The test command: model, four-state check, then the bench with coverage
+# and mutants beside the flow through detailed placement, the early sign-off
+# run, the floorplan check, the scan shift simulation and the failing cases
+# of the own checks. The floorplan check reads the legalized placement,
+# because global placement leaves cells in macro halos and its repair
+# buffers unconnected to the supplies.
+ci: model_test xcheck
+	$(MAKE) -j2 function ci_flow
+
+.PHONY: ci_flow
+ci_flow: early check_floorplan_case
+	$(MAKE) check_floorplan check_cases_placed scan_shift
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/titlis_iqc

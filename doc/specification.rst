@@ -596,9 +596,12 @@ figures that rest on them are estimates.
 
 The functional mode ``func`` has scan_mode and scan_en low. The shift mode
 ``shift`` has both high and every clock at 100 MHz. There are ten scan
-chains, eight on core_clk, one on mon_clk and one on cfg_clk, each at most
-1,200 flops, from scan_in[i] to scan_out[i]. Chains invert through the QN
-outputs of the scan flops. No chain ends on a synchronizer's first stage.
+chains, each at most 1,200 flops, from scan_in[i] to scan_out[i]. Chains 0
+to 7 shift on core_clk, chain 8 on mon_clk and chain 9 on cfg_clk. Chains
+invert through the QN outputs of the scan flops, so a bit leaves scan_out[i]
+inverted once for each flop of the chain. A lockup latch, transparent while
+the launching flop's clock is low, stands wherever a chain passes from one
+clock branch to another. No chain ends on a synchronizer's first stage.
 
 14 Floorplan and clocking
 =========================

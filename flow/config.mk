@@ -120,6 +120,6 @@ export DRT_END_ITER     = 64
 # Fill
 # ------------------------------------------------------------------------------
 
-export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
-                    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R \
-                    FILLERxp5_ASAP7_75t_R
+# Fillers of every threshold voltage, so that each implant row is filled
+FILL_MASTERS      = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,$(FILL_MASTERS),$(cell)_ASAP7_75t_$(vt)))

@@ -5,6 +5,9 @@
 include = "signoff/titlis_iqc.limits.toml"
 design  = "design.json"
 
+# About 75,000 cells with ten macros take several times the default time-outs.
+patience = 4
+
 [files]
 synth = "build/synth/titlis_iqc.v"
 odb   = "build/flow/6_final.odb"
@@ -120,3 +123,51 @@ reason = "a bin component is at most the sum of the 128 sample magnitudes, 16384
 module = "mon_fbuf"
 text   = ["default: begin"]
 reason = "the read-side state leaves reset in IDLE and only moves between the five listed codes"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mon_capture.wr_addr_o[5]_reg", "u_mon_capture.wr_gray_o[*]_reg",
+          "u_reg_port.xfer_req_o_reg", "u_regs.mon_run_o_reg", "u_regs.xfer_ack_o_reg"]
+reason = "frame buffer write pointer in Gray code and its frame bit, the register request and acknowledge, and the monitor run flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.sync_q[*]_reg"]
+reason = "asynchronous assertion, synchronous release in core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["mon_rst_n"]
+to     = ["u_mon_rst_sync.sync_q[*]_reg"]
+reason = "asynchronous assertion, synchronous release in mon_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_rst_sync.sync_q[*]_reg"]
+reason = "asynchronous assertion, synchronous release in cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_rst_sync.rst_o_reg", "u_mon_rst_sync.rst_o_reg"]
+reason = "the synchronized core reset reaches the mon_clk side, and the synchronized mon reset the core_clk side, only through two-flop synchronizers, which clear the write pointer and drop the frame in progress"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.xfer_write_o_reg", "u_reg_port.xfer_addr_o[*]_reg", "u_reg_port.xfer_wdata_o[*]_reg"]
+reason = "register command held stable by the cfg side from before the request rises until the acknowledge returns, and taken by core_clk only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.xfer_rdata_o[*]_reg"]
+to     = ["u_reg_port.reg_rdata[*]_reg"]
+reason = "read data held stable by core_clk from before the acknowledge rises until the request falls, and taken by cfg_clk only behind the synchronized acknowledge"

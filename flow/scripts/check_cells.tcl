@@ -48,8 +48,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master isFiller] || [string match CORE_WELLTAP* [$master getType]] ||
-      [string match ENDCAP* [$master getType]]} {
+  if {[$master isFiller]} {
+    incr physical
+    continue
+  }
+  if {[string match CORE_WELLTAP* [$master getType]] || [string match ENDCAP* [$master getType]]} {
     incr physical
     set other_area [expr {$other_area + $area}]
     continue
@@ -86,7 +89,7 @@ if {$failures} {
 # Figures
 # ------------------------------------------------------------------------------
 
-line [format "cells        %d standard cells, %d taps and other physical cells, %d macros" \
+line [format "cells        %d standard cells, %d taps, fill and other physical cells, %d macros" \
   $cells $physical $macros]
 line [format "planned      %d cells, placed %.2f times the planned count (an estimate)" \
   $planned [expr {double($cells) / $planned}]]
@@ -104,9 +107,10 @@ if {$slvt_share > $slvt_limit} {
 set core      [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set um2       [expr {double([$block getDbUnitsPerMicron]) ** 2}]
-line [format "core         %.1f um2, standard cells %.1f um2, macros %.1f um2, physical %.1f um2" \
+line [format "core         %.1f um2, standard cells %.1f um2, macros %.1f um2, taps %.1f um2" \
   [expr {$core_area / $um2}] [expr {$cell_area / $um2}] [expr {$macro_area / $um2}] \
   [expr {$other_area / $um2}]]
+# Fill and decap cells take what is left, so they count as free area.
 line [format "utilization  %.1f%% of the core, %.1f%% of the core outside the macros" \
   [expr {100.0 * ($cell_area + $macro_area + $other_area) / $core_area}] \
   [expr {100.0 * ($cell_area + $other_area) / ($core_area - $macro_area)}]]
