@@ -145,7 +145,7 @@ $(REPORT_DIR)/place_timing_%.txt: $(FLOW_DIR)/3_3_report.inputs
 
 cts: $(FLOW_DIR)/4_2_repair.odb
 
-$(eval $(call inputs,4_1_cts,CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR CTS_MACRO_BUF CTS_LANE_GATE PLACE_PAD SYNTH_DONT_USE,\
+$(eval $(call inputs,4_1_cts,CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR CTS_MACRO_BUF CTS_LANE_GATE LANE_CLOCK_DELAY LANE_FLOP LANE_DRIVER PLACE_PAD SYNTH_DONT_USE,\
   $(SCRIPTS)/cts.tcl $(LOAD) $(FLOW_DIR)/3_3_dpl.odb))
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.inputs
 	$(call openroad_stage,cts,$(FLOW_DIR)/3_3_dpl.odb)

@@ -201,3 +201,9 @@ covered outside the testbench. R9 and R10 rest on the project's own east
 skew and insertion scripts, R11 on the floorplan check that CI runs on the
 placed design, and R1 and R10 also on the sign-off run. The four-state
 simulation of R6 is one of the project's own scripts.
+
+In run r03, the first routed design, core_clk insertion is 284.8 ps at SS,
+inside the limit that R10 protects, but skew is 107.9 ps and the east data
+lie 12.6 to 105.3 ps after their forwarded clocks, because the launch
+columns were not yet SLVT and the lane gates were clocked early. R9 is
+therefore still open, and the clock stage has changed since that run.

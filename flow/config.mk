@@ -95,6 +95,9 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_NDR              = root_only
 export CTS_MACRO_BUF        = BUFx8_ASAP7_75t_SL
 export CTS_LANE_GATE        = ICGx4_ASAP7_75t_SL
+export LANE_CLOCK_DELAY     = BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export LANE_FLOP            = SDFHx2_ASAP7_75t_SL
+export LANE_DRIVER          = INVx3_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------
 # Timing repair after the tree

@@ -97,6 +97,16 @@ modes     = ["shift"]
 output_ns = [0.0, 3.0]
 load_ff   = 10.0
 
+# In the functional mode the scan pins are held by the tester, and each
+# chain's pins take the budgets of the other pins of its clock.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]

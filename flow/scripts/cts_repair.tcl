@@ -26,6 +26,9 @@ report_worst_slack -min
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_dont_touch [forwarded_nets]
+# Their hold is judged one corner a session. Left in here, the worst of
+# them would stop hold repair of every other endpoint.
+set_false_path -hold -to [get_ports dac_data*]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \

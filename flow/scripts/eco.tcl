@@ -58,6 +58,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set_dont_touch [forwarded_nets]
+# Their hold is judged one corner a session. Left in here, the worst of
+# them would stop hold repair of every other endpoint.
+set_false_path -hold -to [get_ports dac_data*]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
@@ -85,7 +88,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco cells changed or added: $changed"
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 detailed_route \
   -output_drc $::env(REPORT_DIR)/drc_eco.rpt \
