@@ -96,7 +96,8 @@
       "+test=reset_mon +seed=7",
       "+test=reset_cfg +seed=8",
       "+test=regs +seed=9",
-      "+test=monitor +seed=10"
+      "+test=monitor +seed=10",
+      "+test=spectrum +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

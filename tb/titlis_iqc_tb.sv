@@ -63,6 +63,7 @@ module titlis_iqc_tb;
   localparam int MON_FILE   = 2;
   localparam int MON_PLANT  = 3;
   localparam int MON_RANDOM = 4;
+  localparam int MON_NOISE  = 5;
 
   // Plant kinds
   localparam int PLANT_BIAS  = 0;
@@ -313,6 +314,9 @@ module titlis_iqc_tb;
   logic [7:0]  frame_memory [0:767];
   logic [23:0] power_memory [0:383];
   logic [11:0] taps_memory  [0:8191];
+  logic [7:0]  noise_memory [0:8191];
+  logic [23:0] noise_power_memory [0:4095];
+  bit          noise_loaded = 1'b0;
   int          taps_points = 0;
   bit          frames_loaded = 1'b0;
   bit          taps_loaded = 1'b0;
@@ -333,6 +337,16 @@ module titlis_iqc_tb;
     $readmemh("tests/cases/fft_frames.mem", frame_memory);
     $readmemh("tests/cases/fft_powers.mem", power_memory);
     frames_loaded = 1;
+  endtask
+
+  task automatic load_noise_cases();
+    if (!file_exists("tests/cases/fft_noise_frames.mem") || !file_exists("tests/cases/fft_noise_powers.mem")) begin
+      fail("test case files tests/cases/fft_noise_frames.mem and fft_noise_powers.mem are missing");
+      return;
+    end
+    $readmemh("tests/cases/fft_noise_frames.mem", noise_memory);
+    $readmemh("tests/cases/fft_noise_powers.mem", noise_power_memory);
+    noise_loaded = 1;
   endtask
 
   task automatic load_tap_cases();
@@ -1130,6 +1144,16 @@ module titlis_iqc_tb;
     return sign_extend({24'b0, frame_memory[((slot + file_rotation) % 6) * 128 + index]}, 8);
   endfunction
 
+  // Frame F of the noise stream is noise frame F mod 64, so that a 4-frame
+  // slot s always sums noise frames 4s to 4s + 3.
+  function automatic int noise_sample(int frame, int index);
+    return sign_extend({24'b0, noise_memory[floor_mod(frame, 64) * 128 + index]}, 8);
+  endfunction
+
+  function automatic int noise_power(int frame, int bin);
+    return noise_power_memory[floor_mod(frame, 64) * 64 + bin];
+  endfunction
+
   function automatic int plant_sample(int frame, int index);
     real value;
     value = plant_amp_a[frame & 255] * $cos(6.283185307179586 * plant_bin_a * index / 128.0);
@@ -1154,12 +1178,18 @@ module titlis_iqc_tb;
           value[i] = 16;
         end
       end
-    end else if (mon_mode == MON_FILE || mon_mode == MON_PLANT) begin
+    end else if (mon_mode == MON_FILE || mon_mode == MON_PLANT || mon_mode == MON_NOISE) begin
       relative = next_cycle - mon_base;
       frame = floor_div(relative, 64);
       first = ((relative - 64 * frame) >>> 1) * 4;
       for (int i = 0; i < 4; i++) begin
-        value[i] = (mon_mode == MON_FILE) ? file_sample(frame, first + i) : plant_sample(frame, first + i);
+        if (mon_mode == MON_FILE) begin
+          value[i] = file_sample(frame, first + i);
+        end else if (mon_mode == MON_NOISE) begin
+          value[i] = noise_sample(frame, first + i);
+        end else begin
+          value[i] = plant_sample(frame, first + i);
+        end
       end
     end else if (mon_mode == MON_RANDOM) begin
       for (int i = 0; i < 4; i++) begin
@@ -1284,6 +1314,10 @@ module titlis_iqc_tb;
     set_ctrl(ctrl_mute, ctrl_run, 1'b0);
     wait_cycles(64 * slot_frames * 18 + mon_delay_cycles + 400);
     set_ctrl(ctrl_mute, ctrl_run, 1'b1);
+
+    // Frames that arrive during the hold carry zeros, so that a frame added
+    // while the loops hold changes the sums read below.
+    mon_mode = MON_ZERO;
     offset = $urandom_range(0, 63);
     for (int slot = 0; slot < 16; slot++) begin
       frame_index = (slot + rotation) % 6;
@@ -1297,6 +1331,53 @@ module titlis_iqc_tb;
           continue;
         end
         fail($sformatf("monitor %s: slot %0d bin %0d sum %0d, expected %0d x %0d (frame %0d of fft_powers.mem)", what, slot, bin, value, slot_frames, power, frame_index));
+      end
+    end
+  endtask
+
+  // Every 4-frame slot sums four different full-scale noise frames, so a
+  // read checks the transform of four frames at once, bit for bit.
+  task automatic check_noise_sums(input int bins_per_slot, input string what);
+    logic [31:0] value;
+    int bin;
+    int offset;
+    int expected;
+    int partial;
+    int short_slot;
+    int short_frames;
+    bit matched;
+    short_slot = -1;
+    short_frames = 0;
+    set_slot_frames(4);
+    mon_mode = MON_NOISE;
+    set_ctrl(ctrl_mute, ctrl_run, 1'b0);
+    wait_cycles(64 * 4 * 17 + mon_delay_cycles + 400);
+    set_ctrl(ctrl_mute, ctrl_run, 1'b1);
+    mon_mode = MON_ZERO;
+    offset = $urandom_range(0, 63);
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int b = 0; b < bins_per_slot; b++) begin
+        bin = (offset + 5 * slot + b * (64 / bins_per_slot)) % 64;
+        acc_read(slot, bin, value);
+        expected = 0;
+        for (int j = 0; j < 4; j++) begin
+          expected += noise_power(4 * slot + j, bin);
+        end
+        if (value == expected) continue;
+
+        // slot in progress at the hold, its first frames only
+        matched = 1'b0;
+        partial = 0;
+        for (int count = 1; count < 4 && !matched; count++) begin
+          partial += noise_power(4 * slot + count - 1, bin);
+          if (value == partial && (short_slot < 0 || (short_slot == slot && short_frames == count))) begin
+            matched = 1'b1;
+            short_slot = slot;
+            short_frames = count;
+          end
+        end
+        if (matched) continue;
+        fail($sformatf("%s: slot %0d bin %0d sum %0d, expected %0d, the powers of noise frames %0d to %0d", what, slot, bin, value, expected, 4 * slot, 4 * slot + 3));
       end
     end
   endtask
@@ -2115,6 +2196,19 @@ module titlis_iqc_tb;
     monitor_stall();
   endtask
 
+  // ==========================================================================
+  // Test: spectrum
+  // ==========================================================================
+
+  task automatic test_spectrum();
+    watchdog_cycles = 80000;
+    load_noise_cases();
+    if (!noise_loaded) return;
+    monitor_start(6, "spectrum start");
+    calibrate_monitor("spectrum, D 24");
+    check_noise_sums(16, "spectrum of full-scale noise, D 24");
+  endtask
+
   // Waits for STATUS.period_active to rise, so that a period has just begun
   task automatic wait_period_start(input string what);
     logic [31:0] status;
@@ -2702,6 +2796,36 @@ module titlis_iqc_tb;
     rd_expect(ADDR_ID, ID_BASE + ntaps, $sformatf("reset_cfg: ID read after a cfg_clk reset at offset %0d", offset));
   endtask
 
+  // reg_req stays high through a cfg_clk reset, so the reset alone must drop
+  // reg_ack, and the request is then taken as a new one.
+  task automatic cfg_reset_held_request(input int offset);
+    int waited;
+    @(negedge cfg_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    repeat (offset) @(negedge cfg_clk);
+    cfg_reset(8);
+    if (reg_ack) fail($sformatf("reset_cfg: reg_ack high at the end of a cfg_clk reset %0d cycles into a held request", offset));
+    waited = 0;
+    while (!reg_ack && waited < 12) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    if (!reg_ack) begin
+      fail($sformatf("reset_cfg: no reg_ack within 12 cycles after a cfg_clk reset %0d cycles into a held request", offset));
+    end else if (reg_rdata != ID_BASE + ntaps) begin
+      fail($sformatf("reset_cfg: request held through a cfg_clk reset reads ID as 0x%08h", reg_rdata));
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < 100) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+  endtask
+
   // core_rst_n is released no earlier than cfg_rst_n. It is asserted with
   // cfg_rst_n, or late, so that it lasts about its minimum length.
   task automatic all_resets(input string what, input bit core_late);
@@ -2758,6 +2882,11 @@ module titlis_iqc_tb;
     for (int offset = 0; offset < 12; offset++) begin
       cfg_reset_in_transfer(offset, 1'b1);
       cfg_reset_in_transfer(offset, 1'b0);
+    end
+
+    // request held high through the reset
+    for (int offset = 0; offset < 14; offset++) begin
+      cfg_reset_held_request(offset);
     end
 
     // cancelled ACC_DATA read, then a write that must take effect
@@ -2828,6 +2957,7 @@ module titlis_iqc_tb;
       "transmit":   test_transmit();
       "taps":       test_taps();
       "monitor":    test_monitor();
+      "spectrum":   test_spectrum();
       "loop":       test_loop();
       "regs":       test_regs();
       "reset_core": test_reset_core();

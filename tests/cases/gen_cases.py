@@ -17,6 +17,7 @@ SEED = 0x7173
 POINTS = 40
 ROTATIONS = 32
 ROTATION_SAMPLES = 4
+NOISE_FRAMES = 64
 
 
 # ------------------------------------------------------------------------------
@@ -69,6 +70,23 @@ def monitor_frames():
     frames.append(("impulse of 127 at sample 0",
                    [127] + [0] * 127))
 
+    return frames
+
+
+# Half the frames are uniform over the full range, and half take every
+# sample near one of the two rails, which drives the widest partial sums.
+def noise_frames():
+    random = Generator(SEED + 2)
+    frames = []
+    for index in range(NOISE_FRAMES):
+        if index % 2 == 0:
+            samples = [random.integer(-128, 127) for i in range(128)]
+        else:
+            samples = []
+            for i in range(128):
+                magnitude = random.integer(112, 128)
+                samples.append(-magnitude if random.integer(0, 1) else min(magnitude, 127))
+        frames.append(samples)
     return frames
 
 
@@ -165,6 +183,22 @@ def rotated_powers_file(frames):
     return lines
 
 
+def noise_frames_file(frames):
+    lines = ["// %d frames of 128 samples x[0..127], 8-bit two's complement" % len(frames)]
+    for index, samples in enumerate(frames):
+        lines.append("// frame %d" % index)
+        lines.extend(hex_word(sample, 2) for sample in samples)
+    return lines
+
+
+def noise_powers_file(frames):
+    lines = ["// %d frames of 64 bin powers P[0..63], 24-bit unsigned" % len(frames)]
+    for index, samples in enumerate(frames):
+        lines.append("// frame %d" % index)
+        lines.extend(hex_word(power, 6) for power in model.fft_power(samples))
+    return lines
+
+
 def taps_file(points, ntaps):
     lines = ["// points: v3 v4 v5 d3 d4 d5, h[0..%d] x, h'[0..%d] x'" % (ntaps - 1, ntaps - 1)]
     lines.append(hex_word(len(points), 3))
@@ -179,6 +213,10 @@ def generate(folder):
     write_lines(folder, "fft_frames.mem", frames_file(frames))
     write_lines(folder, "fft_powers.mem", powers_file(frames))
     write_lines(folder, "fft_powers_rotated.mem", rotated_powers_file(frames))
+
+    noise = noise_frames()
+    write_lines(folder, "fft_noise_frames.mem", noise_frames_file(noise))
+    write_lines(folder, "fft_noise_powers.mem", noise_powers_file(noise))
 
     points = tap_points()
     for ntaps in (4, 5, 6):
