@@ -236,6 +236,7 @@ $(FLOORPLAN_SUMMARY): $(PLACED_DB) $(FLOW_DIR)/2_1_floorplan.odb $(SCRIPTS)/dump
 
 # The check must reject a summary with the tx_data pins on the east edge.
 check_floorplan_case:
+	@mkdir -p $(LOG_DIR)
 	@if tclsh $(SCRIPTS)/check_floorplan.tcl tests/cases/floorplan_wrong_pin_side.txt \
 	    flow/config.mk > $(LOG_DIR)/check_floorplan_case.log 2>&1; then \
 	  echo "check_floorplan passed a wrong pin side"; exit 1; \
@@ -362,8 +363,17 @@ ci: model_test xcheck
 ci_flow: early check_floorplan_case
 	$(MAKE) check_floorplan check_cases_placed scan_shift
 
+# Sign-off and the project's own checks, each run to its end so that every
+# miss is reported.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/titlis_iqc
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/titlis_iqc; verdict=$$?; \
+	$(MAKE) -k checks check_cases_final scan_shift_final power_idle xcheck; own=$$?; \
+	exit $$((verdict || own))
+
+.PHONY: power_idle
+power_idle: $(FLOW_DIR)/6_final.odb
+	tests/power/run_power.sh --netlist $(FINAL_NETLIST) --db $(FLOW_DIR)/6_final.odb \
+	  --spef $(FINAL_SPEF) --out build/power --threads $(NUM_CORES)
 
 # Layout picture of the placed design, coloured by unit
 picture: $(REPORT_DIR)/placed.png

@@ -14,6 +14,14 @@ Run    Commit      NTAPS  Stage      WNS (ps)  TNS (ps)  Hold      Over-  Placed
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 r01    f7b1193     5      placement  −25.2     −63.2     −6.6      n/a    76,699        first full synthesis
 r02    d3f69a0     4      placement  −30.2     −189.8    −4.7      n/a    74,132        NTAPS 4
+r03    4f86649     4      GDS        +27.5     0         −7.4      0      75,139        first pass, sign-off
+r04    c896ee4     4      global     +7.3      0         +8.5      0      n/a           SLVT lane columns
+                          route
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 
-No run has reached routing yet, so there is no DRC count.
+The r03 slack figures are sign-off's, with extracted parasitics, over both
+modes and all three corners; its setup and hold are worst at func SS
+(+27.5 ps) and at shift TT (−7.4 ps). The r04 figures are the flow's own,
+with global-route parasitics and both corners in one session. Run r03 has 0
+router violations, and sign-off's DRC check of its GDS passes. Its
+standard-cell area is 10,531 um2.

@@ -181,3 +181,11 @@ scheme = "qualified"
 from   = ["u_regs.xfer_rdata_o[*]_reg"]
 to     = ["u_reg_port.reg_rdata[*]_reg"]
 reason = "read data held stable by core_clk from before the acknowledge rises until the request falls, and taken by cfg_clk only behind the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Registers that synthesis renames
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_fft.u_delay*"]
+reason    = "Yosys infers the FFT delay lines as memories and maps them to flops named by word and bit, so the RTL's line_q registers have no partner by name"
