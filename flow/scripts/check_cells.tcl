@@ -4,20 +4,8 @@
 
 source [file join [file dirname [info script]] spec_limits.tcl]
 
-set report [open $::env(REPORT) w]
-set failures 0
-
-proc line {text} {
-  global report
-  puts $report $text
-  puts $text
-}
-
-proc fail {text} {
-  global failures
-  incr failures
-  line "FAIL $text"
-}
+set check_name check_cells
+source [file join [file dirname [info script]] check_report.tcl]
 
 set slvt_limit [spec_limit_max "SLVT share of cells" %]
 set planned    [spec_planned_cells]
@@ -80,9 +68,7 @@ if {$unplaced} {
   fail "$unplaced of $cells standard cells are not placed"
 }
 if {$failures} {
-  line "check_cells: $failures failures"
-  close $report
-  exit 1
+  finish
 }
 
 # ------------------------------------------------------------------------------
@@ -115,6 +101,4 @@ line [format "utilization  %.1f%% of the core, %.1f%% of the core outside the ma
   [expr {100.0 * ($cell_area + $macro_area + $other_area) / $core_area}] \
   [expr {100.0 * ($cell_area + $other_area) / ($core_area - $macro_area)}]]
 
-line [expr {$failures ? "check_cells: $failures failures" : "check_cells: pass"}]
-close $report
-exit [expr {$failures ? 1 : 0}]
+finish

@@ -6,27 +6,8 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_paths.tcl]
 source [file join [file dirname [info script]] spec_limits.tcl]
 
-set report [open $::env(REPORT) w]
-set failures 0
-
-proc line {text} {
-  global report
-  puts $report $text
-  puts $text
-}
-
-proc fail {text} {
-  global failures
-  incr failures
-  line "FAIL $text"
-}
-
-proc finish {} {
-  global report failures
-  line [expr {$failures ? "check_clock: $failures failures" : "check_clock: pass"}]
-  close $report
-  exit [expr {$failures ? 1 : 0}]
-}
+set check_name check_clock
+source [file join [file dirname [info script]] check_report.tcl]
 
 set insertion_limit [spec_limit_max "core_clk insertion" ps]
 set skew_limit      [spec_limit_max "core_clk skew" ps]

@@ -6,27 +6,8 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_paths.tcl]
 source [file join [file dirname [info script]] spec_limits.tcl]
 
-set report [open $::env(REPORT) w]
-set failures 0
-
-proc line {text} {
-  global report
-  puts $report $text
-  puts $text
-}
-
-proc fail {text} {
-  global failures
-  incr failures
-  line "FAIL $text"
-}
-
-proc finish {} {
-  global report failures
-  line [expr {$failures ? "check_forwarded: $failures failures" : "check_forwarded: pass"}]
-  close $report
-  exit [expr {$failures ? 1 : 0}]
-}
+set check_name check_forwarded
+source [file join [file dirname [info script]] check_report.tcl]
 
 set window [spec_limit_window "East data to fclk" ps]
 
