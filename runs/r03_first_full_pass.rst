@@ -143,7 +143,7 @@ size         pass      71,276 synthesized cells
 structure    pass      12 latches, all listed (lockups)
 equiv        pass      6 of 6 items, compared with scan_en = 0
 crossings    pass      9 of 9 items, once the crossings were listed (below)
-rtl          fail      92 of 9,757 registers differ, all in u_fft.u_delay1 (below)
+rtl          fail      92 of 9,757 registers differ, in the FFT delay lines (below)
 placement    pass      4 of 4 items
 macros       pass      11 of 11 items
 grid         pass      7 of 7 items
@@ -179,19 +179,22 @@ paths are the mon_data inputs. The flow repairs hold against the functional
 mon_data budget of 250 ps, while the shift mode lets the pins change at the
 clock edge, so 22 to 32 of them miss by up to 7.4 ps.
 
-Three items were configuration gaps, and each now has its entry.
+Three items were configuration gaps. Each now has its entry, and each
+check passes when run again on the same files.
 
 - crossings: 5,334 crossings had no listed scheme. The frame buffer pointer,
   the register handshake, the three resets and the held register command and
   read data are now listed with their schemes and reasons, and the check
   passes on the same netlist (9 of 9 items).
 - sdc: the scan pins had no functional budget in the configuration. They
-  now take the budgets of the other pins of their clocks.
-- rtl: Yosys infers the 16-word delay line of the first FFT stage as a
-  memory and maps it to flops named by word and bit, so 181 of its RTL
-  registers have no partner by name and the 92 registers they feed differ.
-  The registers are now listed as renamed by synthesis, so that what they
-  feed rests on the check's random runs.
+  now take the budgets of the other pins of their clocks, and the check
+  passes (22 of 22 items).
+- rtl: Yosys infers the FFT delay lines as memories and maps them to flops
+  named by word and bit, so 181 registers of u_fft.u_delay1 have no partner
+  by name and the 92 registers they feed differ. Listing u_delay1 alone then
+  showed the same in u_delay2. With every u_fft.u_delay register listed as
+  renamed by synthesis, so that what they feed rests on the check's random
+  runs, the check passes on the same netlist (6 of 6 items).
 
 The functional setup and hold, the power, IR drop, routing and both decks
 pass on the first routed design. The shift-mode hold and the one clock pin
