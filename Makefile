@@ -367,13 +367,19 @@ ci_flow: early check_floorplan_case
 # miss is reported.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/titlis_iqc; verdict=$$?; \
-	$(MAKE) -k checks check_cases_final scan_shift_final power_idle xcheck; own=$$?; \
+	$(MAKE) -k checks check_cases_final scan_shift_final power_idle_selftest xcheck; own=$$?; \
 	exit $$((verdict || own))
 
-.PHONY: power_idle
+POWER_ARGS = --netlist $(FINAL_NETLIST) --db $(FLOW_DIR)/6_final.odb \
+             --spef $(FINAL_SPEF) --out build/power --threads $(NUM_CORES)
+
+.PHONY: power_idle power_idle_selftest
 power_idle: $(FLOW_DIR)/6_final.odb
-	tests/power/run_power.sh --netlist $(FINAL_NETLIST) --db $(FLOW_DIR)/6_final.odb \
-	  --spef $(FINAL_SPEF) --out build/power --threads $(NUM_CORES)
+	tests/power/run_power.sh $(POWER_ARGS)
+
+# Swapped and missing windows, wrong scopes and bad cuts must be rejected.
+power_idle_selftest: power_idle
+	tests/power/run_power.sh $(POWER_ARGS) --selftest
 
 # Layout picture of the placed design, coloured by unit
 picture: $(REPORT_DIR)/placed.png

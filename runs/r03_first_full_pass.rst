@@ -114,9 +114,15 @@ core_clk skew, SS         ≤ 80 ps         107.9 ps          miss
 East data to fclk, SS     ±20 ps          +28.7 to +105.3   miss
 East data to fclk, FF     ±20 ps          +12.6 to +44.2    miss
 SLVT share                ≤ 25%           4.4%              pass
+Idle power, SS            ≤ 15% of full   5.28%             pass
 Placed cells              about 50,000    75,139            1.50×
 Utilization of the core   reported        59.3%             n/a
 ========================  ==============  ================  ======
+
+Idle power comes from the workload run of the bench on the routed netlist,
+with 260,558 pins annotated from its idle and full windows and the extracted
+parasitics: 1.717 mW idle against 32.502 mW at full load in the standard
+cells.
 
 Both clock misses have one cause. With no tree under the lane gates, the
 lane launch flops are clocked earliest (176.9 ps), against 281.6 ps late at
