@@ -13,8 +13,9 @@ takes eight complex samples per core_clk cycle from the DSP on its west
 edge and drives four lane groups of 32 data pins, each with its forwarded
 clock, to the DAC retimers on its east edge.
 
-The block is signed off as release 1.0, with two own targets open
-(section 8). The layout and sign-off figures below are those of run r05,
+Release 1.0 passes the sign-off command but is not signed off, because
+two targets that the project's own checks measure, core_clk skew and the
+east window at SS, fail (section 8). The layout and sign-off figures below are those of run r05,
 ``make signoff`` in a clean clone at commit 40711d6 on the fixed outline. The bench figures come from the testbench's workload run.
 Ports, budgets and registers are given in the TITLIS-IQC interface, and
 every limit is the TITLIS-IQC specification's.
@@ -330,8 +331,9 @@ them, the chip must provide the following:
 8 Open items
 ============
 
-The block is signed off: sign-off of run r05's build with ``--release``
-gives SIGNOFF PASS in both modes at every corner (release 1.0). The first
+Sign-off of run r05's build with ``--release`` gives SIGNOFF PASS in both
+modes at every corner (release 1.0), but the block is not signed off,
+because the specification also requires the own checks below to pass. The first
 whole run of r05 failed only on three rows of the pending list under which
 nothing failed any more, and those rows are removed. Two targets that
 sign-off does not measure stay open, with the other open items below.

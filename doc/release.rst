@@ -13,11 +13,13 @@ signoff/titlis_iqc.toml --release`` on run r05's build.
 
 Its last line was ``SIGNOFF PASS titlis_iqc: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults``, with the build at commit
-249b5c1, whose flow is that of 40711d6. Sign-off therefore signs the block
-off in both modes at every corner. Two targets that sign-off does not
-measure, core_clk skew and the east window at SS, are met by neither this
-release nor the sign-off command, and stand open in section 4 and in
-``signoff/pending``.
+249b5c1, whose flow is that of 40711d6. The sign-off command passes in
+both modes at every corner, but release 1.0 is not signed off. By the
+specification's rule the block is signed off only when the command passes
+and the project's own checks of the targets that it does not measure pass
+as well, and two of those fail on r05: core_clk skew (114.3 ps against
+80 ps) and the east window at SS (−23.0 to +18.7 ps against ±20 ps). Both
+stand open in section 4 and in ``signoff/pending``.
 
 2 Contents
 ==========

@@ -96,12 +96,17 @@ export CTS_BUF_LIST         = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_NDR              = root_only
-export CTS_MACRO_BUF        = BUFx8_ASAP7_75t_SL
+export CTS_MACRO_BUF        = BUFx16f_ASAP7_75t_SL
 export CTS_LANE_GATE        = ICGx4_ASAP7_75t_SL
-export LANE_CLOCK_DELAY     = BUFx4_ASAP7_75t_SL
+export LANE_TRUNK_CELL      = INVx4_ASAP7_75t_SL
+export LANE_TRUNK_STAGES    = 28 28 26 26
 export LANE_FLOP            = SDFHx2_ASAP7_75t_SL
 export LANE_DRIVER          = INVx3_ASAP7_75t_SL
-export LANE_REPLICA         = INVx1_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+export LANE_REPLICA         = INVxp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
+
+# On the routed design, every sink's late arrival is trimmed to within this
+# window of the latest.
+export CLOCK_TRIM_WINDOW    = 20
 
 # ------------------------------------------------------------------------------
 # Timing repair after the tree

@@ -6,7 +6,9 @@ r06 Inverter trunk to the lane gates
 =====
 
 Run r06 is ``make final`` of branch lane-trunk (commit 0169503 for its
-flow stages) in a clean clone, on 8 threads, while sign-off judged r05. It
+flow stages) in a clean clone, on 8 threads, while sign-off judged r05.
+That commit was not kept in the repository, so this record cannot be
+rebuilt. The trunk was written again on main for release 1.1 (run r07). It
 has no sign-off run, and its figures are those of the project's own checks
 on the final database with the extracted parasitics of ``6_final.spef``.
 The branch changes three things against main.

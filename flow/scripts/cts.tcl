@@ -91,6 +91,21 @@ if {[llength $replicas] != 4} {
 }
 
 # ------------------------------------------------------------------------------
+# Lane gates off the tree
+# ------------------------------------------------------------------------------
+
+# Each lane gate is clocked by an inverter trunk of its own from the clock
+# pin, built after the tree, so that both edges reach the east pins through
+# the same stages.
+set lane_gates {}
+foreach gate [$block getInsts] {
+  if {![string match *u_cg_lane.u_icg [$gate getName]]} continue
+  set clock_pin [$gate findITerm CLK]
+  lappend lane_gates [list $gate [$clock_pin getNet]]
+  $clock_pin disconnect
+}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -144,29 +159,57 @@ proc flatten_tree {net} {
 }
 
 set db [ord::get_db]
-set delay_index 0
 foreach gate [$block getInsts] {
   if {![string match *u_cg_lane.u_icg [$gate getName]]} continue
   set removed [flatten_tree [[$gate findITerm GCLK] getNet]]
-
-  # Without a tree of its own the column would be clocked early, so the gate
-  # input is delayed by the depth of the trees it replaces.
-  set clock_pin [$gate findITerm CLK]
-  set net [$clock_pin getNet]
-  lassign [$gate getLocation] x y
-  foreach master $::env(LANE_CLOCK_DELAY) {
-    set buffer [odb::dbInst_create $block [$db findMaster $master] [$gate getName]_delay[incr delay_index]]
-    set delayed [odb::dbNet_create $block [$buffer getName]_net]
-    $delayed setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $delayed
-  }
-  $clock_pin disconnect
-  $clock_pin connect $net
   puts "[$gate getName]: $removed tree cells removed"
+}
+
+# ------------------------------------------------------------------------------
+# Lane trunks
+# ------------------------------------------------------------------------------
+
+# An even number of equal inverters passes each edge through the same rising
+# and falling stages, so the tree's slower fall at SS no longer skews the
+# forwarded clock against its data. The stages stand evenly on the line from
+# the clock pin to the gate. Lanes further from the pin get fewer stages,
+# since their trunks carry more wire.
+set trunk_master [$db findMaster $::env(LANE_TRUNK_CELL)]
+if {$trunk_master eq "NULL" || [llength $::env(LANE_TRUNK_STAGES)] != 4} {
+  error "lane trunk: need a master and four stage counts"
+}
+foreach entry $lane_gates {
+  lassign $entry gate net
+  regexp {g_lane\\\[([0-9])\\\]} [$gate getName] -> lane
+  set stages [lindex $::env(LANE_TRUNK_STAGES) $lane]
+  if {$stages % 2} {
+    error "lane trunk: lane $lane needs an even number of stages"
+  }
+  set root_bterm [lindex [$net getBTerms] 0]
+  if {$root_bterm eq ""} {
+    error "lane trunk: [$gate getName] was not clocked from a pin"
+  }
+  set root_box [[lindex [$root_bterm getBPins] 0] getBBox]
+  set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+  set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name [$gate getName]_trunk$stage
+    set inverter [odb::dbInst_create $block $trunk_master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $out
+    set fraction [expr {($stage + 1.0) / ($stages + 1)}]
+    $inverter setLocation \
+      [expr {int($root_x + ($gate_x - $root_x) * $fraction)}] \
+      [expr {int($root_y + ($gate_y - $root_y) * $fraction)}]
+    $inverter setPlacementStatus PLACED
+    set net $out
+  }
+  $clock_pin connect $net
+  puts "[$gate getName]: trunk of $stages [$trunk_master getName]"
 }
 
 foreach replica $replicas {
@@ -175,23 +218,94 @@ foreach replica $replicas {
 }
 
 # ------------------------------------------------------------------------------
+# Registers off the branching nets
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves a few registers on nets that also feed further
+# buffers, where they are clocked a stage or more ahead of the rest of their
+# gate. Each moves to the nearest leaf net below it.
+proc tree_buffer {inst} {
+  return [regexp {^(clkbuf|delaybuf)} [$inst getName]]
+}
+
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set children {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_buffer $inst]} {
+      lappend children $inst
+    } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $children] || ![llength $registers]} continue
+
+  set leaves {}
+  foreach child $children {
+    set out [[$child findITerm Y] getNet]
+    set leaf 1
+    foreach iterm [$out getITerms] {
+      if {![$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend leaves [list $child $out]
+    }
+  }
+  if {![llength $leaves]} continue
+
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [lindex $leaf 1]
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts "[[$iterm getInst] getName] from [$net getName] to [$best getName]"
+    incr moved
+  }
+}
+puts "$moved registers moved to leaf nets"
+
+# ------------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Leaves of a tree are the nets below the original net that drive flops.
+# A macro clock pin loads as much as fifty flops. Each macro gets a buffer at
+# its pins, and the macros that share a region of their gate's tree share a
+# branch buffer, which taps the tree two levels above their nearest leaf. The
+# branch arrives early by design, and the clock trim after global routing
+# slows it to the flops' arrival.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
 proc leaf_nets {net} {
   set leaves {}
   set buffered 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[tree_buffer $inst]} {
       set buffered 1
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend leaves {*}[leaf_nets [$out getNet]]
-        }
-      }
+      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
     }
   }
   if {!$buffered} {
@@ -200,16 +314,21 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# A macro clock pin loads as much as fifty flops, so each macro gets a leaf
-# buffer of its own. It hangs on the net that feeds the nearest leaf buffer,
-# which gives the macro the latency of the flops around it.
+proc tap_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+    return $net
+  }
+  return [input_net [$driver getInst]]
+}
+
 set groups {}
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
   dict lappend groups [list [[$iterm getInst] getName] $net_name] $iterm
 }
 
-set index 0
+set branches {}
 dict for {key iterms} $groups {
   lassign $key inst_name net_name
   set root [$block findNet $net_name]
@@ -217,47 +336,64 @@ dict for {key iterms} $groups {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  set parent $root
+  set nearest $root
   set best_distance inf
   foreach leaf [leaf_nets $root] {
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL" || $leaf eq $root} continue
-    set buffer [$driver getInst]
-    lassign [$buffer getLocation] x y
+    lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      foreach input [$buffer getITerms] {
-        if {[$input isInputSignal]} {
-          set parent [$input getNet]
-        }
-      }
+      set nearest $leaf
     }
   }
+  set tap [tap_above [tap_above $nearest]]
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUF)] clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  foreach mterm [[$buffer getMaster] getMTerms] {
-    switch [$mterm getName] {
-      A { [$buffer findITerm A] connect $parent }
-      Y { [$buffer findITerm Y] connect $net }
-    }
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  # The buffer stands just outside the macro's halo, on the side of its pins.
+  # The buffer stands just outside the macro's halo, beside its pins.
   set macro_box [[$block findInst $inst_name] getBBox]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
     set x [expr {[$macro_box xMin] - 3000}]
   } else {
     set x [expr {[$macro_box xMax] + 3000}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "$inst_name on clkbuf_macro_$index from [$parent getName]"
-  incr index
+  dict lappend branches [$tap getName] [list $iterms $x $pin_y $inst_name]
+}
+
+set index 0
+set branch_index 0
+set macro_master [$db findMaster $::env(CTS_MACRO_BUF)]
+dict for {tap_name macros} $branches {
+  set sum_x 0
+  set sum_y 0
+  foreach macro $macros {
+    incr sum_x [lindex $macro 1]
+    incr sum_y [lindex $macro 2]
+  }
+  set branch [odb::dbInst_create $block $macro_master clkbuf_macro_branch_$branch_index]
+  set branch_net [odb::dbNet_create $block clknet_macro_branch_$branch_index]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect [$block findNet $tap_name]
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation [expr {$sum_x / [llength $macros]}] [expr {$sum_y / [llength $macros]}]
+  $branch setPlacementStatus PLACED
+  incr branch_index
+
+  foreach macro $macros {
+    lassign $macro iterms x y inst_name
+    set buffer [odb::dbInst_create $block $macro_master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "$inst_name on clkbuf_macro_$index, branch [$branch getName] from $tap_name"
+    incr index
+  }
 }
 global_connect
 detailed_placement
