@@ -171,10 +171,23 @@ $(eval $(call inputs,5_2_drt,MIN_TRUNK_LAYER DRT_END_ITER,\
 $(FLOW_DIR)/5_2_drt.odb: $(FLOW_DIR)/5_2_drt.inputs
 	$(call openroad_stage,detail_route,$(FLOW_DIR)/5_1_grt.odb)
 
-$(eval $(call inputs,5_3_eco,MIN_TRUNK_LAYER DRT_END_ITER ECO_ROUTE HOLD_MARGIN MAX_UTILIZATION SYNTH_DONT_USE,\
-  $(SCRIPTS)/eco.tcl $(LOAD) $(FLOW_DIR)/5_2_drt.odb))
+# One session for each sign-off view, each on the last one's database
+$(eval $(call inputs,5_3_eco,MIN_TRUNK_LAYER GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DRT_END_ITER CLOCK_TRIM_WINDOW CLOCK_TRIM_HOLD ECO_VIEWS ECO_EDITS ECO_ROUTE MAX_UTILIZATION SYNTH_DONT_USE,\
+  $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_trim.tcl $(SCRIPTS)/clock_trim.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl $(LOAD) constraints/func.sdc constraints/shift.sdc $(ECO_EDITS) $(FLOW_DIR)/5_2_drt.odb))
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
-	$(call openroad_stage,eco,$(FLOW_DIR)/5_2_drt.odb)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/eco.txt
+	IN_DB=$(FLOW_DIR)/5_2_drt.odb OUT_DB=$(FLOW_DIR)/5_3_eco_trim.odb \
+	  $(OPENROAD) $(SCRIPTS)/eco_trim.tcl 2>&1 | tee $(LOG_DIR)/eco_trim.log
+	db=$(FLOW_DIR)/5_3_eco_trim.odb; edits=$(ECO_EDITS); \
+	for view in $(ECO_VIEWS); do \
+	  ECO_VIEW=$$view ECO_EDITS=$$edits IN_DB=$$db OUT_DB=$(FLOW_DIR)/5_3_eco_$$view.odb \
+	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOG_DIR)/eco_$$view.log || exit 1; \
+	  db=$(FLOW_DIR)/5_3_eco_$$view.odb; edits=; \
+	done; \
+	mv $$db $@.tmp
+	rm -f $(FLOW_DIR)/5_3_eco_*.odb $(FLOW_DIR)/eco_*.spef
+	mv $@.tmp $@
 
 $(eval $(call inputs,5_4_fill,FILL_CELLS,\
   $(SCRIPTS)/fill.tcl $(SCRIPTS)/load.tcl $(FLOW_DIR)/5_3_eco.odb))

@@ -128,9 +128,16 @@ export GRT_ADJUST_M3    = 0.30
 export GRT_ADJUST_UPPER = 0.20
 export DRT_END_ITER     = 64
 
-# An ECO round is routed only with ECO_ROUTE = 1, because the detailed router
-# routes the whole block again and has crashed on the round.
-export ECO_ROUTE        = 0
+# The ECO first trims the clock by threshold voltage, keeping every hold
+# slack at CLOCK_TRIM_HOLD ps or more, then times each sign-off view in turn,
+# one corner and one mode a session. A view's repair and ECO_EDITS, a Tcl
+# file whose eco_edits procedure makes scripted changes in the first view,
+# are routed only with ECO_ROUTE = 1, because the detailed router does not
+# yet converge on the routed database.
+export CLOCK_TRIM_HOLD  = 2
+export ECO_VIEWS        = ss_func ss_shift ff_func ff_shift
+export ECO_EDITS       ?=
+export ECO_ROUTE       ?= 0
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -115,6 +115,12 @@ proc trim_read {sinks} {
   return $late
 }
 
+# Worst hold slack of the design, in ps, which the timer keeps up to date
+# incrementally
+proc trim_hold {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
 proc trim_swap {cells step} {
   foreach cell $cells {
     replace_cell [$cell getName] [trim_step [[$cell getMaster] getName] $step]
@@ -123,10 +129,11 @@ proc trim_swap {cells step} {
 
 # Trims the tree below the clock port so that every sink's late arrival lies
 # within window ps of the latest, and writes what it changed to report_file.
+# Slacks are the worst over the session's scenes.
 # Refresh, a command that annotates the parasitics again, runs before the
 # arrivals are read after each pass. The trim needs parasitics that a cell
 # swap leaves in place, such as those read from SPEF.
-proc clock_trim {port window report_file refresh} {
+proc clock_trim {port window hold_floor report_file refresh} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
@@ -154,9 +161,19 @@ proc clock_trim {port window report_file refresh} {
   puts $report [format "sinks       %d, %d tree nodes" [llength $all_sinks] [llength $::trim_nodes]]
   puts $report [format "before      late arrivals %.1f to %.1f ps" $first_low $upper]
   puts $report [format "target      %.1f to %.1f ps" $lower $upper]
+  set hold_start [trim_hold]
+  puts $report [format "hold        %+.1f ps before, floor %+.1f ps" $hold_start $hold_floor]
+  flush $report
 
-  foreach pass {1 2 3} {
+  # Below the floor already, every move would be refused.
+  set passes {1 2 3}
+  if {$hold_start < $hold_floor} {
+    puts $report "no trim: the worst hold slack is below the floor"
+    set passes {}
+  }
+  foreach pass $passes {
     set moves 0
+    set held 0
     foreach node $::trim_nodes {
       lassign $node cells sinks
       if {![llength $sinks]} continue
@@ -166,7 +183,8 @@ proc clock_trim {port window report_file refresh} {
       set delta 0.0
 
       # Slower while the branch is early and its latest sink has room. The
-      # added delay is read at one sink of the branch.
+      # added delay is read at one sink of the branch, and a move must leave
+      # every hold slack at hold_floor ps or more.
       set probe [lindex $sinks 0]
       while {$low + $delta < $lower - 1.0} {
         if {[trim_step [[[lindex $cells 0] getMaster] getName] 1] eq ""} break
@@ -175,6 +193,11 @@ proc clock_trim {port window report_file refresh} {
         set step [expr {[trim_late $probe] - $before}]
         if {$step <= 0 || $high + $delta + $step > $upper} {
           trim_swap $cells -1
+          break
+        }
+        if {[trim_hold] < $hold_floor} {
+          trim_swap $cells -1
+          incr held
           break
         }
         set delta [expr {$delta + $step}]
@@ -191,8 +214,9 @@ proc clock_trim {port window report_file refresh} {
     eval $refresh
     set late [trim_read $all_sinks]
     set values [dict values $late]
-    puts $report [format "pass %d      %d moves, late arrivals %.1f to %.1f ps" $pass $moves \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    puts $report [format "pass %d      %d moves, %d held back by hold, late arrivals %.1f to %.1f ps" \
+      $pass $moves $held [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    flush $report
     if {$moves == 0} break
   }
 

@@ -1,39 +1,27 @@
 # ==============================================================================
-# eco.tcl : timing repair on the routed database
+# eco.tcl : repair and edit round on the routed database
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_views.tcl]
 
+set start [clock seconds]
+
+# One corner and one mode a session, as sign-off times them. With both corners
+# loaded, the SDC's port budgets take a reference register that suits neither
+# corner, and the forwarded clocks take the slow latency at the fast corner.
+lassign [split $::env(ECO_VIEW) _] corner mode
+set corner [string toupper $corner]
+set view   [string tolower $corner]_$mode
+set ::env(SDC_FILE) constraints/$mode.sdc
 set ::clock_tree_built 1
-load_stage
-set_propagated_clock [all_clocks]
-set_dont_use $::env(SYNTH_DONT_USE)
 
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# ------------------------------------------------------------------------------
-# Routed timing
-# ------------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-# The lane data's hold against its forwarded clock is judged one corner at a
-# time, so those endpoints are left out here.
-proc worst_slack {side} {
-  set worst 1e30
-  foreach path [find_timing_paths -path_delay $side -group_path_count 200 -unique_paths_to_endpoint] {
-    if {[string match dac_data* [get_full_name [get_property $path endpoint]]]} continue
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
+set report [open $::env(REPORT_DIR)/eco.txt a]
+proc line {text} {
+  puts $::report $text
+  flush $::report
+  puts $text
 }
-
-set setup_slack [worst_slack max]
-set hold_slack  [worst_slack min]
-puts "routed worst setup slack [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
 # A copy keeps its source's date, which would make the stage look stale.
 proc pass_on {} {
@@ -42,94 +30,287 @@ proc pass_on {} {
 }
 
 # ------------------------------------------------------------------------------
-# Repair on the extracted design
+# View
 # ------------------------------------------------------------------------------
 
-# The repair is judged on the extracted design and recorded. A routed round
-# routes the whole block again, about an hour, and the detailed router broke
-# nets on r03's database and crashed on r05's after its first pass, so the
-# round is routed only where ECO_ROUTE is 1. Otherwise the routed database is
-# passed on unchanged and sign-off judges the misses.
-set report [open $::env(REPORT_DIR)/eco.txt w]
-puts $report [format "before  setup %+.1f ps  hold %+.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts $report "no round: no routed setup or hold miss"
+eco_read_libraries $corner
+read_db $::env(IN_DB)
+eco_define_scene $view $corner
+set_dont_use $::env(SYNTH_DONT_USE)
+set block [ord::get_db_block]
+
+# The SDC puts port budgets at the mean clock arrival, which needs the wires,
+# so parasitics come first. They are read again after the SDC, because the
+# timer keeps the reduced nets that the SDC's arrival queries built.
+set spef [eco_extract $view $::env(IN_DB)]
+read_constraints
+read_spef -corner $view $spef
+eco_timing_settings
+
+set setup_before [eco_worst max]
+set hold_before  [eco_worst min]
+line "view $view: [file tail $::env(SDC_FILE)], [string tolower $corner] libraries, extracted"
+line [format "  before   setup %+7.1f ps  hold %+7.1f ps  (%s, %s)" $setup_before $hold_before \
+  [eco_worst_endpoint max] [eco_worst_endpoint min]]
+
+set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
+if {$setup_before >= 0 && $hold_before >= 0 && $edits eq ""} {
+  line "  no round: no miss in this view and no edits"
   close $report
   pass_on
   exit
 }
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+# The detailed router does not converge on a routed database read back: it
+# finds violations in untouched wires that it is not allowed to rip up. A
+# round is therefore routed only where ECO_ROUTE is 1, and otherwise the
+# misses are recorded and left to sign-off.
+if {$::env(ECO_ROUTE) != 1} {
+  line "  not routed: ECO_ROUTE is 0, the misses of this view stand"
+  close $report
+  pass_on
+  exit
 }
-set route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 1}]
-if {$route} {
-  global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Edits and repair
+# ------------------------------------------------------------------------------
+
+remove_fillers
+
+# Every pin of a net, with its cell's master and place, so that a net whose
+# pins were reconnected, resized or moved differs after the round.
+proc net_pins {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
 }
+
+proc cells {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $found
+}
+
+set nets_before  [net_pins]
+set cells_before [cells]
+set arrivals_before [eco_clock_arrivals]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+global_route -start_incremental
 
 keep_forwarded_paths
-# Their hold is judged one corner a session. Left in here, the worst of
-# them would stop hold repair of every other endpoint.
-set_false_path -hold -to [get_ports dac_data*]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
+# The edit file defines eco_edits, which makes its changes and returns the
+# names of the cells that it added or changed.
+if {$edits ne ""} {
+  source $edits
+  set edited [eco_edits]
+  line "  edits from [file tail $edits]: [join $edited {, }]"
+}
+
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+}
+if {$hold_before < 0} {
+  repair_timing -hold -hold_margin 0 -max_utilization $::env(MAX_UTILIZATION)
+}
+
+# ------------------------------------------------------------------------------
+# Placement of new and changed cells
+# ------------------------------------------------------------------------------
+
+set cells_edited [cells]
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-  lappend changed $inst
-  puts $report "changed $name [[$inst getMaster] getName]"
+dict for {name entry} $cells_edited {
+  if {![dict exists $cells_before $name]} {
+    lappend changed $name
+    line "  added    $name [lindex $entry 0]"
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $entry 0]} {
+    lappend changed $name
+    line "  resized  $name [lindex [dict get $cells_before $name] 0] to [lindex $entry 0]"
+  }
 }
-puts $report [format "repaired setup %+.1f ps  hold %+.1f ps, %d cells changed or added, new nets unextracted" \
-  [worst_slack max] [worst_slack min] [llength $changed]]
-
-if {!$route} {
-  puts $report "not routed: the routed database is passed on unchanged"
-  close $report
-  pass_on
-  exit
+dict for {name entry} $cells_before {
+  if {![dict exists $cells_edited $name]} {
+    line "  removed  $name [lindex $entry 0]"
+  }
 }
 
-# ------------------------------------------------------------------------------
-# Placement and incremental routing of the round
-# ------------------------------------------------------------------------------
-
-# Cells in place are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed [$inst getName]] < 0} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+global_connect
 
-# Nets on a new or resized cell lose their wires, so that the router
-# connects them again.
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+# ------------------------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------------------------
+
+# Nets whose pins were reconnected, resized or moved lose their wires, so that
+# the router connects them again. Every other wire stays.
+set dirty {}
+dict for {name pins} [net_pins] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+  lappend dirty $name
+}
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
 }
-global_connect
-global_route -end_incremental -allow_congestion
-detailed_route \
-  -output_drc $::env(REPORT_DIR)/drc_eco.rpt \
-  -droute_end_iter $::env(DRT_END_ITER) \
-  -save_guide_updates \
-  -verbose 1
+if {![llength $dirty]} {
+  line "  no net changed: the routed database is passed on"
+  close $report
+  pass_on
+  exit
+}
+destroy_wires $dirty
+line "  [llength $changed] cells added or resized, [llength $dirty] nets to route: [join $dirty {, }]"
+
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco_$view.rpt
+
+# The detailed router routes every net that has guides, and the block keeps
+# guides on all of them. Routed nets put theirs aside until the router is
+# done, so that only the nets without wires are routed and every other wire
+# stays as it is.
+set kept_guides {}
+proc clear_routed_guides {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set ::kept_guides $net $guides
+    $net clearGuides
+    incr count
+  }
+  return $count
+}
+
+proc restore_guides {} {
+  set routed {}
+  foreach net [$::block getNets] {
+    if {[llength [$net getGuides]]} {
+      dict set routed $net 1
+    }
+  }
+  dict for {net guides} $::kept_guides {
+    if {[dict exists $routed $net]} continue
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+}
+line "  guides cleared on [clear_routed_guides] routed nets"
+
+# Pin access is computed again for the whole block, and a pin of an untouched
+# net can be left without an access point (DRT-1231). Such nets lose their
+# wires as well, are routed globally again and the router runs again. A pin
+# taken off and put back marks its net for the incremental global route.
+set route_log $::env(REPORT_DIR)/drt_eco_$view.log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -file $route_log [list detailed_route \
+      -output_drc $::env(REPORT_DIR)/drc_eco_$view.rpt \
+      -droute_end_iter $::env(DRT_END_ITER) \
+      -verbose 1]
+  } message]
+  if {!$failed} break
+  set stream [open $route_log]
+  set text [read $stream]
+  close $stream
+  set access {}
+  foreach found [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
+    foreach word [split $found " \t()',"] {
+      if {$word ne "" && [$block findNet $word] ne "NULL"} {
+        lappend access $word
+      }
+    }
+  }
+  set access [lsort -unique $access]
+  if {![llength $access] || $attempt == 3} {
+    error "detailed_route failed: $message"
+  }
+  line "  DRT-1231 on [join $access {, }]: wires destroyed, routed again"
+  global_route -start_incremental
+  destroy_wires $access
+  foreach name $access {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  clear_routed_guides
+}
+
+set stream [open $route_log]
+set text [read $stream]
+close $stream
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $text] end]
+line "  detailed route: $violations violations after the last iteration"
+if {$violations ne "0"} {
+  error "the ECO round left $violations routing violations"
+}
+
+restore_guides
 save_stage
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-puts $report [format "after   setup %+.1f ps  hold %+.1f ps" [worst_slack max] [worst_slack min]]
+# ------------------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------------------
+
+eco_extract $view $::env(OUT_DB)
+line [format "  after    setup %+7.1f ps  hold %+7.1f ps  (%s, %s)" [eco_worst max] [eco_worst min] \
+  [eco_worst_endpoint max] [eco_worst_endpoint min]]
+
+# Clock arrivals at the registers on rerouted nets. The port budgets keep the
+# reference registers chosen before the round.
+set arrivals_after [eco_clock_arrivals]
+foreach name $dirty {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $arrivals_before $pin] || ![dict exists $arrivals_after $pin]} continue
+    lassign [dict get $arrivals_before $pin] early_before late_before
+    lassign [dict get $arrivals_after $pin] early_after late_after
+    line [format "  clock    %-44s early %6.1f to %6.1f ps  late %6.1f to %6.1f ps" \
+      $pin $early_before $early_after $late_before $late_after]
+  }
+}
+line [format "  run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 close $report
