@@ -25,7 +25,9 @@ given in section 4.
 
 The table lists the six survivors by the module they sit in. A mutant is
 named as the mutant check reports it, and its effect is read from the
-mutated netlist of the check. The proofs are run by ``make formal``.
+mutated netlist of the check. The proofs are run by ``make formal``, except
+an open proof, whose invariant is not yet inductive. It is run by ``make
+formal_open``, which fails as long as any proof there is undecided.
 
 .. list-table::
    :header-rows: 1
@@ -65,12 +67,19 @@ mutated netlist of the check. The proofs are run by ``make formal``.
      - mon_capture.sv:82, ``~rst`` stuck at 1 in wr_o. The write side
        completes the word in progress in the first cycle of a monitor
        reset, and the write pointer moves on by one.
-     - Neither. The read side realigns after every monitor reset and reads
-       only words written after the new alignment, relative to the write
-       pointer, so no port can show the extra word. The mutant is not
-       equivalent at the ports of mon_capture, and a proof over the frame
-       buffer, whose contents differ by one address, is not attempted.
-     - Open.
+     - Proof capture_write. The read side realigns after every monitor
+       reset and reads only words written after the new alignment,
+       relative to the synchronized write pointer, so no port shows the
+       extra word (specification, sections 5.2 and 11). The proof takes
+       mon_capture, the frame buffer model, the read side and both reset
+       synchronizers against the mutant, compares the read side outputs,
+       and carries an invariant that relates the two write pointers,
+       pointer stages, read addresses and frame buffer words by the
+       mutant's offset.
+     - Open. The invariant is not yet inductive, so the proof ends
+       undecided. It is run by ``make formal_open``, which fails on it, and
+       is left out of ``make formal``. Self-test with the two halves of the
+       word swapped refuted in cycle 16.
    * - est_dither
      - est_dither.sv:107, frame_start_i stuck at 0 in ``!frame_start_i`` of
        window_open. The window opens 16 cycles into the last frame of a
@@ -112,6 +121,31 @@ missing verdict fails it. The est_corr proof adds its invariant as extra
 assertions, which signal correspondence then proves together with the
 outputs.
 
+The capture_write proof spans two clocks. Its top in ``tests/formal``
+wires mon_capture and the read side as the block does, with the frame
+buffer's behavioural model unboxed, and makes mon_clk from core_clk
+through a clock gate whose enable is a free input. A mon_clk edge
+therefore falls on a core_clk edge, in any pattern that includes the
+half-rate clock, and a mon_clk edge between two core_clk edges is taken
+as the later one. A gate behind that gate takes the product of both
+enables. Both resets are
+held for their minimum length (specification, section 11), and every
+other input is free. The invariant keeps, beside the miter, the offset
+between the two write pointers, the offset seen by each pointer stage of
+the read side, and the window of words that the mutant holds at that
+offset. Its self-test goes to BMC without signal correspondence, because
+the two frame buffers give 8,192 flops that it cannot merge.
+
+The capture_write invariant is not yet inductive. Induction of one step
+from a state that meets every lemma still finds a state in which a lemma
+fails. The first such states came from the power-up sequence, in which
+the read side gate has never opened while the reset synchronizers of both
+domains have already moved, and lemmas for the first three cycles after
+power-up were added for them. With these lemmas the step check on a copy
+of the model with 2-bit frame buffer words did not finish in 5 minutes, so
+the next gap is not yet known. The proof therefore stays out of ``make
+formal`` and ends undecided in ``make formal_open``.
+
 Each proof has a self-test, run by ``make formal_selftest``, in which a
 non-equivalent change in the same module replaces the mutant and the
 invariant is left out. It passes only when BMC finds a trace in which the
@@ -135,7 +169,9 @@ Control logic                  ≥ 14 of 20   19 of 20     18 of 20
 
 In the second run the survivors are the mon_fbuf, est_dither and est_corr
 mutants, which the proofs of section 3 show to be equivalent, and the
-mon_capture mutant, which stays open. The proofs start from flops at zero
+mon_capture mutant, which stays open. The capture_write proof was run
+after these figures and ended undecided (time-out), so the mutant check
+was not run again and the figures stand. The proofs start from flops at zero
 in both copies, as the command's own proofs do, so a power-up state that
 differs from zero in a flop without reset is not covered. The boxed
 instances are proved to see the same inputs in both copies, but their own

@@ -1,5 +1,5 @@
 // ============================================================================
-// boxes.sv : macros and clock gate cell as black boxes
+// boxes.sv : macros as black boxes
 // ============================================================================
 
 (* blackbox *)
@@ -25,14 +25,5 @@ module sram_32x46 (
   input  logic        ren_i,
   input  logic [4:0]  raddr_i,
   output logic [45:0] rdata_o
-);
-endmodule
-
-(* blackbox *)
-module ICGx2_ASAP7_75t_SL (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
 );
 endmodule

@@ -15,12 +15,17 @@ HERE = "tests/formal"
 
 PACKAGE = ["rtl/titlis_iqc_pkg.sv"]
 
-FBUF_FILES = PACKAGE + ["rtl/sync_bit.sv", HERE + "/boxes.sv"]
+FBUF_FILES = PACKAGE + ["rtl/sync_bit.sv", HERE + "/boxes.sv", HERE + "/icg_box.sv"]
 
 EST_FILES = PACKAGE + [
     "rtl/clock_gate.sv", "rtl/est_booth.sv", "rtl/est_corr.sv", "rtl/est_dither.sv",
     "rtl/est_mul.sv", "rtl/est_period.sv", "rtl/est_sine.sv", "rtl/est_taps.sv",
-    "rtl/slot_timer.sv", HERE + "/boxes.sv",
+    "rtl/slot_timer.sv", HERE + "/boxes.sv", HERE + "/icg_box.sv",
+]
+
+PATH_FILES = PACKAGE + [
+    "rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/mon_fbuf.sv", "rtl/sram_64x64.sv",
+    "macros/fakeregfile_64x64.v", HERE + "/icg_box.sv",
 ]
 
 CLOCK_GATE = "ICGx2_ASAP7_75t_SL"
@@ -69,8 +74,63 @@ CORR_CONDITIONAL = {
 }
 
 # ------------------------------------------------------------------------------
+# Invariant of the capture_write proof
+# ------------------------------------------------------------------------------
+
+# After the mutant's extra write its write pointer, the pointer stages of the
+# read side and the read address run ahead of the original's by an offset,
+# and its frame buffer holds each word of the original written since then at
+# that offset. The lemmas, with the offset and the window of matching words
+# kept beside the miter, are in the lemma file. Every other flop pair is
+# equal.
+CAPTURE = "u_mon_capture."
+FBUF = "u_mon_fbuf."
+MACRO = "u_mon_fbuf.u_fbuf.u_macro."
+GRAY_STAGES = [f"u_mon_fbuf.g_gray_sync[{bit}].u_gray_sync.$driver$sync_q" for bit in range(6)]
+
+CAPTURE_SIGNALS = {
+    **{f"{alias}_{copy}": f"{copy}.{suffix}" for copy in ("gold", "gate") for alias, suffix in [
+        ("ptr", CAPTURE + "$driver$pointer_q"), ("wgray", CAPTURE + "$driver$wr_gray_o"),
+        ("writer", FBUF + "$driver$writer_q"), ("read", FBUF + "$driver$read_address_q"),
+        ("rdata", MACRO + "$driver$rdata_out")]},
+    **{f"gray{stage + 1}_{copy}": [f"{copy}.{name}[{stage}]" for name in GRAY_STAGES]
+       for copy in ("gold", "gate") for stage in range(2)},
+    **{f"mem_{copy}": [f"{copy}.{MACRO}mem[{word}]" for word in range(64)] for copy in ("gold", "gate")},
+    "second": "gold." + CAPTURE + "$driver$second_q",
+    "rst_mon": "gold.u_mon_rst_sync.$driver$rst_q",
+    "core_rst_mon": "gold." + CAPTURE + "u_core_rst_sync.$driver$sync_q[1]",
+    "core_rst_mon_0": "gold." + CAPTURE + "u_core_rst_sync.$driver$sync_q[0]",
+    "mon_sync": "gold.u_mon_rst_sync.$driver$sync_q",
+    "core_sync": "gold.u_core_rst_sync.$driver$sync_q",
+    "core_rst": "gold.u_core_rst_sync.$driver$rst_q",
+    "run_sync": "gold." + CAPTURE + "u_run_sync.$driver$sync_q",
+    "capture_enable": "gold." + CAPTURE + "u_cg_capture.$driver$enable_q",
+    "core_enable": "gold.u_cg_mon.$driver$enable_q",
+    "state": "gold." + FBUF + "$driver$state_q",
+    "seen": "gold." + FBUF + "$driver$seen_q",
+    "settle": "gold." + FBUF + "$driver$settle_q",
+    "read": "gold." + FBUF + "$driver$read_q",
+    "count": "gold." + FBUF + "$driver$count_q",
+    "r1": "gold." + FBUF + "u_mon_rst_sync.$driver$sync_q[0]",
+    "r2": "gold." + FBUF + "u_mon_rst_sync.$driver$sync_q[1]",
+}
+
+CAPTURE_CONDITIONAL = {
+    "same_pointer": CAPTURE + "$driver$pointer_q",
+    "same_gray": CAPTURE + "$driver$wr_gray_o",
+    "same_writer": FBUF + "$driver$writer_q",
+    "same_read_address": FBUF + "$driver$read_address_q",
+    "same_rdata": MACRO + "$driver$rdata_out",
+    **{f"same_gray_stage_{bit}": name for bit, name in enumerate(GRAY_STAGES)},
+    **{f"same_word_{word}": f"{MACRO}mem[{word}]" for word in range(64)},
+}
+
+# ------------------------------------------------------------------------------
 # Mutants
 # ------------------------------------------------------------------------------
+
+# The capture_write miter holds both frame buffers, 8,192 flops that signal
+# correspondence cannot merge, so its self-test goes to BMC directly.
 
 # Each edit is (file, line, text, replacement) and must match the line exactly
 # once, so that a changed source stops the proof instead of proving another
@@ -110,6 +170,18 @@ PROOFS = {
         "harness": HERE + "/est_timed.sv",
         "harness_modules": ["slot_timer"],
         "invariant": (CORR_SIGNALS, CORR_CONDITIONAL, CORR_LEMMAS),
+    },
+    "capture_write": {
+        "gold": "mon_path",
+        "files": PATH_FILES + ["rtl/mon_capture.sv", HERE + "/mon_path.sv"],
+        "rename": {HERE + "/mon_path.sv": ["mon_path", "mon_capture"], "rtl/mon_capture.sv": ["mon_capture"]},
+        "edits": [("rtl/mon_capture.sv", 82, "second_q & ~rst", "second_q & 1'b1")],
+        "selftest": [("rtl/mon_capture.sv", 83, "{capture_q, first_half_q}", "{first_half_q, capture_q}")],
+        "boxes": [],
+        "harness": HERE + "/capture_reset.sv",
+        "refute": "read_aiger miter.aig; fold; strash; print_stats; bmc3 -F {depth}",
+        "open": True,
+        "invariant": (CAPTURE_SIGNALS, CAPTURE_CONDITIONAL, [], HERE + "/capture_write_lemmas.v"),
     },
 }
 
@@ -222,8 +294,20 @@ def binary(value, width=32):
 
 def gates_to_enables(module):
     fresh = next_bit(module)
-    gates = [name for name, cell in module["cells"].items() if cell["type"] == CLOCK_GATE]
-    for name in gates:
+    gates = {name: cell for name, cell in module["cells"].items() if cell["type"] == CLOCK_GATE}
+
+    # A gate whose clock is another gate's output takes that gate's clock and
+    # the product of both enables, so gates are taken outermost first.
+    outputs = {tuple(cell["connections"]["GCLK"]): name for name, cell in gates.items()}
+    order = []
+    while len(order) < len(gates):
+        for name, cell in gates.items():
+            parent = outputs.get(tuple(cell["connections"]["CLK"]))
+            if name not in order and (parent is None or parent in order):
+                order.append(name)
+
+    roots = {}
+    for name in order:
         gate = module["cells"].pop(name)
         clock = gate["connections"]["CLK"]
         enable = [fresh]
@@ -242,8 +326,22 @@ def gates_to_enables(module):
             "port_directions": {"A": "input", "B": "input", "Y": "output"},
             "connections": {"A": clock, "B": enable, "Y": gate["connections"]["GCLK"]},
         }
+        parent = outputs.get(tuple(clock))
+        if parent is not None:
+            clock, outer = roots[parent]
+            combined = [fresh]
+            fresh += 1
+            module["cells"][name + "$nested"] = {
+                "type": "$and", "hide_name": 1, "attributes": {},
+                "parameters": {"A_SIGNED": binary(0), "B_SIGNED": binary(0), "A_WIDTH": binary(1),
+                               "B_WIDTH": binary(1), "Y_WIDTH": binary(1)},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": outer, "B": enable, "Y": combined},
+            }
+            enable = combined
+        roots[name] = (clock, enable)
         for cell in module["cells"].values():
-            if cell["connections"].get("CLK") != gate["connections"]["GCLK"]:
+            if cell["connections"].get("CLK") != gate["connections"]["GCLK"] or cell["type"] == CLOCK_GATE:
                 continue
             if cell["type"] != "$dff":
                 sys.exit(f"prove: a {cell['type']} behind clock gate {name} has no enable model")
@@ -277,8 +375,31 @@ def escaped(name):
     return "\\" + name + " "
 
 
+def signal_bits(module, flops, net):
+    parts = net if isinstance(net, list) else [net]
+    bits = []
+    for part in parts:
+        match = re.match(r"^(.*?)(?:\[(\d+)\])?$", part)
+        name, index = match.group(1), match.group(2)
+        if part in module["netnames"]:
+            bits += module["netnames"][part]["bits"]
+        elif "$flatten\\" + part in flops:
+            bits += flops["$flatten\\" + part]
+        elif "$memory\\" + part in flops:
+            bits += flops["$memory\\" + part]
+        elif index is not None and "$flatten\\" + name in flops:
+            bits.append(flops["$flatten\\" + name][int(index)])
+        else:
+            sys.exit(f"prove: no net {part} for the invariant")
+    return bits
+
+
 def invariant_wrapper(module, invariant):
-    signals, conditional, lemmas = invariant
+    signals, conditional, lemmas = invariant[:3]
+    body = []
+    if len(invariant) > 3:
+        with open(os.path.join(ROOT, invariant[3])) as handle:
+            body = ["", handle.read()]
     flops = {}
     for name, cell in module["cells"].items():
         if cell["type"] in ("$dff", "$dffe"):
@@ -298,44 +419,46 @@ def invariant_wrapper(module, invariant):
             if match.group(2) == suffix:
                 label = alias
                 found.add(alias)
-        pairs.append((label, bits, flops[partner]))
+        pairs.append((label, bits, flops[partner], match.group(2)))
     if found != set(conditional):
         sys.exit(f"prove: conditional flops not found: {sorted(set(conditional) - found)}")
 
     ports = []
-    for index, (label, gold_bits, gate_bits) in enumerate(pairs):
+    for index, (label, gold_bits, gate_bits, flop) in enumerate(pairs):
         add_port(module, f"pair{index}_gold", gold_bits)
         add_port(module, f"pair{index}_gate", gate_bits)
-        ports.append((f"pair{index}", label, len(gold_bits)))
+        ports.append((f"pair{index}", label, len(gold_bits), flop))
+    widths = {}
     for alias, net in signals.items():
-        if net not in module["netnames"]:
-            sys.exit(f"prove: no net {net} for the invariant")
-        add_port(module, "signal_" + alias, module["netnames"][net]["bits"])
+        bits = signal_bits(module, flops, net)
+        widths[alias] = len(bits)
+        add_port(module, "signal_" + alias, bits)
 
     inputs = [(name, len(port["bits"])) for name, port in module["ports"].items() if port["direction"] == "input"]
     text = ["module miter ("]
     text += [f"  input  wire [{width - 1}:0] {escaped(name)}," for name, width in inputs]
     text += ["  output wire trigger", ");", ""]
-    for name, label, width in ports:
+    for name, label, width, flop in ports:
         text.append(f"  wire [{width - 1}:0] {name}_gold;")
         text.append(f"  wire [{width - 1}:0] {name}_gate;")
-    for alias, net in signals.items():
-        text.append(f"  wire [{len(module['netnames'][net]['bits']) - 1}:0] {alias};")
+    for alias in signals:
+        text.append(f"  wire [{widths[alias] - 1}:0] {alias};")
     text += ["", "  miter_core u_core ("]
     text += [f"    .{escaped(name)}({escaped(name)})," for name, width in inputs]
-    for name, label, width in ports:
+    for name, label, width, flop in ports:
         text.append(f"    .{name}_gold({name}_gold),")
         text.append(f"    .{name}_gate({name}_gate),")
     for alias in signals:
         text.append(f"    .signal_{alias}({alias}),")
     text += ["    .trigger(trigger)", "  );", ""]
-    for name, label, width in ports:
+    for name, label, width, flop in ports:
         if label:
             text.append(f"  wire {label} = {name}_gold == {name}_gate;")
+    text += body
     text += ["", "  always @* begin"]
-    for name, label, width in ports:
+    for name, label, width, flop in ports:
         if not label:
-            text.append(f"    assert ({name}_gold == {name}_gate);")
+            text.append(f"    assert ({name}_gold == {name}_gate);  // {flop}")
     for lemma in lemmas:
         text.append(f"    assert ({lemma});")
     text += ["  end", "", "endmodule", ""]
@@ -412,7 +535,7 @@ def prove(name, selftest, out, limit, depth):
     if run(["yosys", "-q", "-l", "model.log", "-s", "model.ys"], folder, "model.out", limit) != 0:
         return "error (yosys, see " + os.path.join(folder, "model.log") + ")"
 
-    script = REFUTE_SCRIPT.format(depth=depth) if selftest else PROVE_SCRIPT
+    script = proof.get("refute", REFUTE_SCRIPT).format(depth=depth) if selftest else proof.get("prove", PROVE_SCRIPT)
     code = run(["yosys-abc", "-c", script], folder, "abc.log", limit)
     if code is None:
         return "undecided (time-out)"
@@ -424,12 +547,19 @@ def prove(name, selftest, out, limit, depth):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("names", nargs="*", default=list(PROOFS))
+    parser.add_argument("names", nargs="*")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "formal"))
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--limit", type=int, default=1800)
     parser.add_argument("--depth", type=int, default=200)
+    parser.add_argument("--open", action="store_true")
     options = parser.parse_args()
+
+    # An open proof is one whose invariant is not yet inductive. It runs only
+    # when asked for, by name or with --open, and still fails while undecided.
+    if not options.names:
+        options.names = [name for name, proof in PROOFS.items()
+                         if options.selftest or proof.get("open", False) == options.open]
 
     failed = 0
     for name in options.names:

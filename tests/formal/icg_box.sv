@@ -1,0 +1,12 @@
+// ============================================================================
+// icg_box.sv : clock gate cell as a black box
+// ============================================================================
+
+(* blackbox *)
+module ICGx2_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule
