@@ -89,15 +89,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# SLVT clock buffers keep insertion inside the budget. A BUFx16f at the east
-# pin drives the tree's root and the lane trunks.
+# SLVT clock buffers keep insertion inside the budget, and a trunk buffer of
+# BUFx16f drives the whole die from the east pin.
 export CTS_ROOT_BUF         = BUFx16f_ASAP7_75t_SL
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_NDR              = root_only
 export CTS_MACRO_BUF        = BUFx16f_ASAP7_75t_SL
-export CTS_PIN_BUF          = BUFx16f_ASAP7_75t_SL
 export CTS_LANE_GATE        = ICGx4_ASAP7_75t_SL
 export LANE_TRUNK_CELL      = INVx4_ASAP7_75t_SL
 export LANE_TRUNK_STAGES    = 28 28 26 26

@@ -218,45 +218,6 @@ foreach replica $replicas {
 }
 
 # ------------------------------------------------------------------------------
-# Root buffer at the clock pin
-# ------------------------------------------------------------------------------
-
-# Without it the port drives the long nets to the tree's root and the four
-# trunks itself, and no stage is shared by every sink. The buffer's stage is
-# common to all of them, so its OCV is removed from the skew.
-set port_net [[$block findBTerm core_clk] getNet]
-set pin_master [$db findMaster $::env(CTS_PIN_BUF)]
-if {$pin_master eq "NULL"} {
-  error "pin root buffer: no master $::env(CTS_PIN_BUF)"
-}
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), \
-  [$core xMax] - [$pin_master getWidth])}]
-set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), \
-  [$core yMax] - [$pin_master getHeight])}]
-set pin_buffer [odb::dbInst_create $block $pin_master clkbuf_pin_core_clk]
-set pin_net [odb::dbNet_create $block clknet_pin_core_clk]
-$pin_net setSigType CLOCK
-set pin_loads {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  lappend pin_loads $iterm
-}
-if {![llength $pin_loads]} {
-  error "pin root buffer: core_clk drives nothing"
-}
-foreach iterm $pin_loads {
-  $iterm disconnect
-  $iterm connect $pin_net
-}
-[$pin_buffer findITerm A] connect $port_net
-[$pin_buffer findITerm Y] connect $pin_net
-$pin_buffer setLocation $pin_x $pin_y
-$pin_buffer setPlacementStatus PLACED
-puts "clkbuf_pin_core_clk at [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}] drives [llength $pin_loads] loads"
-
-# ------------------------------------------------------------------------------
 # Registers off the branching nets
 # ------------------------------------------------------------------------------
 
