@@ -1,6 +1,6 @@
-==============
+===============
 TITLIS-IQC runs
-==============
+===============
 
 Every run of the flow that decided something is listed below, with its
 record beside this file. Slack is at the slow corner (SS) for setup and the
@@ -21,6 +21,12 @@ r05    40711d6     4      GDS        +21.9     0         +2.6      0      76,156
                                                                                         fixed outline, sign-off
 r06    0169503     4      GDS        n/a       n/a       n/a       0      n/a           lane trunk (branch),
                                                                                         own checks only
+r07    c1493dc     4      GDS        +28.0     0         −11.1     0      76,175        lane trunks, macro
+                                                                                        branches, own checks only
+r08    627b0d6     4      GDS        +20.2     0         +9.6      0      76,444        release 1.1, sign-off
+                                                                                        and own checks pass
+r09    cc3408a     4      global     +7.7      0         n/a       0      n/a           root buffer at the pin,
+                          route                                                         routed run lost
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 
 The r03 slack figures are sign-off's, with extracted parasitics, over both
@@ -33,7 +39,14 @@ over both modes and three corners, at func SS for setup and at FF for hold.
 Its standard-cell area is 10,625.6 um2, and every sign-off check passes once
 the three stale pending rows are removed.
 
-``runs/signoff.csv`` holds the main figures of run r05 as ``signoff run
+The r07 figures are those of the ECO stage's sign-off views on its routed
+database (func at SS for setup, func at FF for hold). The r08 figures are
+sign-off's, worst over both modes and three corners, and its
+standard-cell area is 10,648.3 um2. The r09 figure is the flow's own at
+global route. Run r09's routed run was stopped by the kernel for want of
+memory during detailed routing (``r09_pin_buffer.rst``).
+
+``runs/signoff.csv`` holds the main figures of run r08 as ``signoff run
 --record`` wrote them (``make signoff``), and sign-off's record check
-compares every later run with it. ``r05_east_pins.rst`` is written by
+compares every later run with it. ``r05_east_pins.rst`` and ``r08_east_pins.rst`` are written by
 ``flow/scripts/east_table.py`` from the pin tables of check_forwarded.

@@ -8,16 +8,16 @@ titlis_iqc,bench_mon_frames_dropped,0
 titlis_iqc,bench_tap_update_cycles,773
 titlis_iqc,bench_tx_latency_cycles,9
 titlis_iqc,bench_tx_samples_per_cycle,8
-titlis_iqc,cell_area_um2,10625.6
+titlis_iqc,cell_area_um2,10648.3
 titlis_iqc,core_area_um2,21765
 titlis_iqc,die_area_um2,23063.9
 titlis_iqc,excepted_endpoints,2652
 titlis_iqc,exceptions,18
-titlis_iqc,hold_slack_ns,0.002611
+titlis_iqc,hold_slack_ns,0.009559
 titlis_iqc,max_delays_ns,0.94118
 titlis_iqc,period_ns,0.94118
-titlis_iqc,power_mw,89.6077
-titlis_iqc,setup_slack_ns,0.021938
+titlis_iqc,power_mw,89.8269
+titlis_iqc,setup_slack_ns,0.020249
 titlis_iqc,synth_cells,71276
 titlis_iqc,timed_endpoints,41648
-titlis_iqc,wire_length_um,345054
+titlis_iqc,wire_length_um,346316
