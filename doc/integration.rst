@@ -13,12 +13,17 @@ takes eight complex samples per core_clk cycle from the DSP on its west
 edge and drives four lane groups of 32 data pins, each with its forwarded
 clock, to the DAC retimers on its east edge.
 
-Release 1.0 passes the sign-off command but is not signed off, because
-two targets that the project's own checks measure, core_clk skew and the
-east window at SS, fail (section 8). The layout and sign-off figures below are those of run r05,
-``make signoff`` in a clean clone at commit 40711d6 on the fixed outline. The bench figures come from the testbench's workload run.
-Ports, budgets and registers are given in the TITLIS-IQC interface, and
-every limit is the TITLIS-IQC specification's.
+Release 1.1 is signed off. The sign-off command passes in both modes at
+every corner, and the project's own checks of the targets that it does not
+measure pass as well, core_clk skew and the east window included. The
+layout and sign-off figures below are those of run r08, ``make signoff`` of
+commit 627b0d6 in a clean clone with an empty build folder, uninterrupted,
+on the fixed outline. Release 1.0 (run r05) passed the sign-off command but
+was not signed off, because its skew and its east window at SS missed, and
+its figures are given beside r08's where the comparison helps. The bench
+figures come from the testbench's workload run, and the open items are
+listed in section 8. Ports, budgets and registers are given in the
+TITLIS-IQC interface, and every limit is the TITLIS-IQC specification's.
 
 2 Clocks
 ========
@@ -41,18 +46,31 @@ cfg_clk         north       125 MHz       8 ns       management controller
 
 mon_clk shares the reference of core_clk, but its phase is unknown and the
 block treats it as asynchronous. Every clock input is timed with a
-BUFx4_ASAP7_75t_R driver. In run r05 the core_clk insertion delay from the
-pin to the latest sink is 303.4 ps at SS, with a skew of 114.3 ps against
-the specification's 80 ps (section 8).
+BUFx4_ASAP7_75t_R driver. In run r08 the core_clk insertion delay from the
+pin to the latest sink is 281.3 ps at SS, with a skew of 73.3 ps against
+the specification's 80 ps (303.4 and 114.3 ps in run r05). The launch
+flops of the lanes are both the latest and the earliest sinks.
+
+The clock tree differs from that of run r05 in three ways. Each lane gate
+is clocked from the core_clk pin by a trunk of inverter pairs of its own
+(section 2.2). Every macro clock pin has a BUFx16f buffer of its own
+beside it, and the eight accumulator macros share one branch of the tree,
+which is balanced with the flops of their gate. The ECO stage trims the
+routed tree by moving early branches to a slower threshold voltage of the
+same footprint, which changes no wire, and in run r08 it changed 15 clock
+cells.
 
 2.2 Forwarded clocks
 --------------------
 
-Each lane's clock gate drives the lane's 32 launch flops and, through a
-buffer chain, the pin dac_fclk{g}. The data at dac_data{g} change after a
-rising edge of dac_fclk{g}, and the retimer captures them on the next
-rising edge. The block is timed against the retimer figures below, with
-4 fF on every dac_data and dac_fclk pin.
+Each lane's clock gate is clocked from the core_clk pin by a trunk of
+inverter pairs of its own (28, 28, 26 and 26 INVx4 SLVT stages for lanes 0
+to 3), apart from the tree that clocks the rest of the block. The gate
+drives the lane's 32 launch flops and, through a replica of the launch
+flop and a pin driver, the pin dac_fclk{g}. The data at dac_data{g} change
+after a rising edge of dac_fclk{g}, and the retimer captures them on the
+next rising edge. The block is timed against the retimer figures below,
+with 4 fF on every dac_data and dac_fclk pin.
 
 =====================================================  ===========
 Quantity                                               Value
@@ -65,20 +83,20 @@ Hold slack with data 20 ps early                       52 ps
 =====================================================  ===========
 
 The arrival of dac_fclk{g} at its pin after the same edge of core_clk at
-its pin is listed below for run r05, early to late with OCV over the four
+its pin is listed below for run r08, early to late with OCV over the four
 lanes. The retimers see each lane's clock delayed by that much against the
 chip's core_clk.
 
 ======  =================  =================
 Corner  Rise (ps)          Fall (ps)
 ======  =================  =================
-SS      293.3 to 342.6     305.5 to 356.6
-FF      182.1 to 210.7     182.8 to 212.4
+SS      279.0 to 365.2     269.9 to 354.9
+FF      162.8 to 209.9     161.9 to 209.2
 ======  =================  =================
 
-At SS the fall arrives 12 to 14 ps after the rise, because it follows the
-fall of core_clk through the tree (section 5). At FF the two edges arrive
-within 2 ps of each other.
+At SS the fall arrives 9.0 to 10.3 ps before the rise, and at FF 0.7 to
+1.0 ps before it (section 5). In run r05, whose lane gates hung from the
+tree, the fall arrived 12 to 14 ps after the rise at SS.
 
 While transmit is parked, dac_fclk{g} stays low and dac_data{g} holds
 zeros, and the first and last vectors around a park are zeros captured by
@@ -94,10 +112,10 @@ scan_mode and scan_en high. scan_mode opens every clock gate, so
 dac_fclk0..3 also run at 100 MHz during shift and the retimers see the
 launch flops' shift data on dac_data. In the functional mode scan_mode and
 scan_en must be held low. The ten chains are listed below, with the
-lengths of run r05.
+lengths of run r08.
 
 ======  ===============  ==========  =======================================
-Chain   Pins             Clock       Flops, r05
+Chain   Pins             Clock       Flops, r08
 ======  ===============  ==========  =======================================
 0 to 7  scan_in[0..7],   core_clk    1,195 each
         scan_out[0..7]
@@ -163,33 +181,45 @@ rising data against rising fclk and falling data against falling fclk,
 with equal loads of 4 fF at both pins, on the final database with
 extracted parasitics. The window is the retimer's trim range.
 
-Run r05 meets the window at FF, where every pair lies within −4.4 to
-+10.8 ps, and misses it at SS by 3.0 ps. At SS the rising pairs lie within
-−7.2 to +18.7 ps, but the falling pairs reach −23.0 ps. The ranges by lane
-are listed below, early to late over the 32 data pins of the lane.
+Run r08 meets the window at both corners. At SS every pair lies within
+−17.1 to +18.5 ps and at FF within −9.2 to +8.1 ps, where run r05 reached
+−23.0 ps at SS. The ranges by lane are listed below, early to late over
+the 32 data pins of the lane.
 
 ====  ==================  ==================  ==================  ==================
 Lane  SS, rise (ps)       SS, fall (ps)       FF, rise (ps)       FF, fall (ps)
 ====  ==================  ==================  ==================  ==================
-0     −7.0 to +18.7       −22.7 to +2.8       −3.6 to +10.8       −4.4 to +10.0
-1     −7.0 to +18.4       −22.7 to +2.5       −3.5 to +10.7       −4.3 to +10.0
-2     −7.2 to +18.1       −23.0 to +2.2       −3.7 to +10.5       −4.4 to +9.9
-3     −7.0 to +17.4       −22.7 to +1.5       −3.5 to +10.3       −4.3 to +9.6
+0     −17.1 to +11.7      −10.1 to +18.2      −9.2 to +6.8        −7.7 to +8.1
+1     −17.0 to +11.7      −9.7 to +18.5       −9.2 to +6.7        −7.8 to +7.9
+2     −17.1 to +11.2      −10.1 to +17.8      −9.2 to +6.6        −7.7 to +7.9
+3     −16.9 to +10.3      −9.8 to +17.2       −9.1 to +6.1        −7.7 to +7.4
 ====  ==================  ==================  ==================  ==================
 
-The SS miss comes from the forwarded clock's falling edge. Every data edge,
-rising or falling, is launched by the rise of core_clk, but the fall of
-dac_fclk{g} follows the fall of core_clk through the clock tree, whose
-buffers are slower to fall than to rise at SS by about 1.5 ps a stage. The
-fall of dac_fclk{g} therefore arrives 12 to 14 ps after its rise (section
-2.2), and each pin's falling pair lies 15.6 to 16.0 ps below its rising
-pair. At FF the two edges of dac_fclk{g} arrive within 2 ps of each other,
-and the falling and rising pairs of a pin agree within 1 ps. Within a lane
-the pins agree within 3 ps, because each lane's launch flops, pin drivers
-and forwarded clock stage are placed as one column beside its pins.
+Every data edge, rising or falling, is launched by the rise of core_clk,
+while the fall of dac_fclk{g} follows the fall of core_clk. In run r05 the
+lane gates hung from the clock tree, whose buffers are slower to fall than
+to rise at SS, so each pin's falling pair lay 15.6 to 16.0 ps below its
+rising pair and reached −23.0 ps. In run r08 both edges reach each lane
+gate through the inverter pairs of its trunk, so each edge passes as many
+rising as falling stages. Data and forwarded clock share the trunk and the
+gate, and the OCV of that shared path (62.3 to 65.0 ps at SS, 32.3 to
+34.1 ps at FF) is removed from the figures, so only the paths after the
+gate count.
+
+At SS each pin's falling pair now lies 6.5 to 7.3 ps above its rising
+pair, and at FF 1.1 to 1.6 ps above it, because the fall of dac_fclk{g}
+now leads its rise (section 2.2). Most of that lead comes from the
+BUFx4_ASAP7_75t_R driver that the constraints assume at the core_clk pin,
+whose fall is faster than its rise, and the rest from the lane gate and
+the forwarded clock's stages. The chip's own core_clk driver takes the
+place of that model, so a difference between its rise and fall delays, or
+a duty cycle away from 50% at the pin, moves every falling pair by the same
+amount and leaves the rising pairs as they are. Within a lane the pins
+agree within 3 ps, because each lane's launch flops, pin drivers and
+forwarded clock stage are placed as one column beside its pins.
 
 The figures of every data pin, early and late for each transition at SS
-and at FF, are given in the table East window by pin, run r05, of the run
+and at FF, are given in the table East window by pin, run r08, of the run
 records. The project's east window check writes them on the final
 database, and the table is generated from its output.
 
@@ -201,15 +231,19 @@ matched in layer, length and load, so that this difference stays near zero
 and the sum stays within the trim range. The table gives both corners and
 both transitions, because a bit's offset moves between them with process,
 voltage and temperature, and a trim that is set once must suit the bit in
-every case. In run r05 the figures of each pin span 38.6 to 39.4 ps over
-both corners and transitions, and with matched routes the early figure of
-every pin's falling pair at SS lies 0.7 to 3.0 ps below the trim range.
+every case. In run r08 the figures of each pin span 32.5 to 33.3 ps over
+both corners and transitions (38.6 to 39.4 ps in run r05). With matched
+routes every figure of every pin lies within the trim range, and each
+pin's figure nearest the edge of the range lies 1.5 to 3.7 ps inside it.
+That figure is the late one of the falling pair or the early one of the
+rising pair at SS. A difference of up to 1.5 ps between the routes of a
+data pin and of its fclk pin therefore keeps every bit within the range.
 
 6 Performance
 =============
 
 The figures of one instance are listed below. Power and IR drop are those
-of run r05 at SS, on the workload run of the testbench with the parasitics
+of run r08 at SS, on the workload run of the testbench with the parasitics
 extracted from the layout. Sign-off gives the total, macro and IR figures,
 and the project's idle power check gives the standard-cell figures at full
 load and idle. They are estimates, because the register file macros have
@@ -221,12 +255,12 @@ Figure                                         Value                 Source
 Complex samples per core_clk cycle             8                     bench
 Transmit latency, west pins to east pins       9 cycles, constant    bench
 New taps live after a transmit period ends     773 cycles (≤ 1,024)  bench
-Power at full load, SS                         89.6 mW               r05, sign-off
-Of which in the ten macros                     62.2 mW               r05, sign-off
-Supply current at full load, SS, 0.63 V        142 mA                r05
-Standard cells at full load and idle, SS       33.5 mW, 1.829 mW     r05, own check
-Idle against full load, standard cells         5.5% (≤ 15%)          r05, own check
-Static IR drop, VSS and VDD                    1.06%, 1.04%          r05, sign-off
+Power at full load, SS                         89.8 mW               r08, sign-off
+Of which in the ten macros                     62.2 mW               r08, sign-off
+Supply current at full load, SS, 0.63 V        143 mA                r08
+Standard cells at full load and idle, SS       33.8 mW, 1.905 mW     r08, own check
+Idle against full load, standard cells         5.6% (≤ 15%)          r08, own check
+Static IR drop, VSS and VDD                    1.06%, 1.04%          r08, sign-off
 Power assumed for each macro                   1.5 mW, 2.4 mA        specification
 =============================================  ====================  ==============
 
@@ -240,11 +274,11 @@ the sum of the power that the macros' typical views give for the workload
 (47.2 mW) and the 1.5 mW per macro that the specification assumes
 (section 14.4).
 
-The IR drop of r05 is 6.7 mV on VSS and 6.6 mV on VDD of the 0.63 V
+The IR drop of r08 is 6.7 mV on VSS and 6.6 mV on VDD of the 0.63 V
 supply, worst at the FFT delay macro, with ideal supplies at the block's
 M6 supply pins. The chip's grid drop up to those pins adds to it. If the
 chip holds the specification's 2.5% from its own supply to the cells, its
-grid may drop at most 1.44% (9.1 mV) at each instance at the r05 figure.
+grid may drop at most 1.44% (9.1 mV) at each instance at the r08 figure.
 
 7 Physical
 ==========
@@ -252,7 +286,7 @@ grid may drop at most 1.44% (9.1 mV) at each instance at the r05 figure.
 7.1 Outline
 -----------
 
-The outline is fixed at RTL freeze, and run r05 is built on it. It is
+The outline is fixed at RTL freeze, and run r08 is built on it. It is
 listed below.
 
 =======================  =====================================
@@ -263,8 +297,8 @@ Core                     134.352 × 162.000 µm at (2.16, 2.16)
 Die height over width    1.1994
 =======================  =====================================
 
-The pin and strap positions below are those of run r05, read from its
-hand-off views and its power grid.
+The pin and strap positions below are those of run r08, read from its
+final database and its power grid.
 
 7.2 Pins
 --------
@@ -275,7 +309,7 @@ edges and on M5 on the north and south edges, each 0.096 µm deep and
 listed below.
 
 =====  =====  =====  ===================================================  ====================
-Edge   Pins   Layer  Order                                                Span in r05 (µm)
+Edge   Pins   Layer  Order                                                Span in r08 (µm)
 =====  =====  =====  ===================================================  ====================
 West   129    M4     tx_data[0] at the south end to tx_data[127],         y 63.948 to 162.780
                      tx_valid at the middle
@@ -303,7 +337,7 @@ strap. Inside the block they join M5 straps of the same pitch, the
 M1 and M2 rails of the rows and the macros' M4 straps.
 
 The block routes signals on M2 to M7 and its clocks on M4 to M7, with the
-core_clk trunk on M6 and M7. In r05 it uses 2,217 µm of M7 wire, 1.0% of
+core_clk trunk on M6 and M7. In r08 it uses 2,334 µm of M7 wire, 1.1% of
 the layer at global routing, and nothing above M7. The chip may route over
 the block on M8 and M9 only, and it reaches the M6 supply straps through
 vias in M7, which must land where the block's own M7 wiring leaves room.
@@ -320,7 +354,7 @@ them, the chip must provide the following:
 - the east edge of each instance beside its retimers, with the routes of
   each lane group matched as section 5 describes,
 - a supply grid on M8 and M9 that reaches every instance's M6 straps,
-  for about 142 mA each at full load at SS (r05) and an IR drop within
+  for about 143 mA each at full load at SS (r08) and an IR drop within
   the share that section 6 leaves,
 - placement in the R0, MX, MY or R180 orientation only, because a turn of
   90 degrees would lay the M6 supply pins and the M4 and M5 signal pins
@@ -331,40 +365,42 @@ them, the chip must provide the following:
 8 Open items
 ============
 
-Sign-off of run r05's build with ``--release`` gives SIGNOFF PASS in both
-modes at every corner (release 1.0), but the block is not signed off,
-because the specification also requires the own checks below to pass. The first
-whole run of r05 failed only on three rows of the pending list under which
-nothing failed any more, and those rows are removed. Two targets that
-sign-off does not measure stay open, with the other open items below.
+Sign-off of run r08's build gives SIGNOFF PASS in both modes at every
+corner, both in the whole run with ``--record`` and with ``--release``,
+which judges release 1.1. Every own check of the targets that sign-off
+does not measure passes on the same final database, so release 1.1 is
+signed off. Run r08 closes the two misses of release 1.0, core_clk skew and
+the east window at SS. The items below stay open.
 
-- The east window misses at SS, with data less fclk at −23.0 to +18.7 ps
-  against ±20 ps. The falling pairs miss by up to 3.0 ps, because the
-  forwarded clock's fall follows core_clk's fall through the tree, which is
-  slower than its rise at SS (section 5). FF meets the window (−4.4 to
-  +10.8 ps).
-- core_clk skew is 114.3 ps at SS against 80 ps, while the insertion delay
-  of 303.4 ps meets its limit. The clock pins of the eight accumulator
-  macros arrive at 284 to 303 ps, 20 to 30 ps after the latest flop
-  (276.7 ps), because each macro's leaf buffer and its 25 fF pin add about
-  a stage. One flop of the accumulator clock gate
-  (u_acc.issue_power_q[6]) arrives at 189.1 ps, 13 ps before any other
-  sink. The sinks of the other gates span 74.3 ps.
-- The ECO round is not routed. In its own session, with both corners and
-  the implementation constraints, the ECO stage finds 328 hold misses on
-  the routed design, the worst −27.3 ps at a scan input. Its routed round
-  crashed the detailed router (signal 11), so the stage records the repair
-  and passes the routed database on unchanged. Sign-off, which times each
-  mode and corner in a session of its own, passes hold on that database
-  (worst +2.6 ps at FF).
+- The ECO stage's routed round does not yet route. The stage times
+  the routed design in sign-off's four views and agrees with sign-off to
+  0.1 ps in each (run r08), but a round that keeps the untouched wires
+  stopped twice with the router's DRT-1231 on untouched register pins that
+  lie on the edge of a router work area, after 67 violations at its second
+  iteration (``runs/r08_release.rst``, section 7). The stage passes the
+  database on unchanged when no view misses, as on r08.
 - The mon_capture mutant survives. It is argued to change no output that a
-  legal input reaches, but that argument is not proved (TITLIS-IQC
-  mutants, section 2). The other two survivors of r05's mutant check, in
-  mon_fbuf and est_corr, are proved equivalent by the project's own proofs
-  (TITLIS-IQC mutants, section 3).
-- The routed design holds 76,156 cells, 1.52 times the requirements'
-  estimate of 50,000 at NTAPS 4, the nearest of the accepted values,
-  because the FFT and the estimator came out at 3.4 and 2.2 times their
-  first estimates. The specification's planned size is now the measured
-  one (section 15.3), which r05 meets at 1.01 times, and an area recovery
-  is later work.
+  legal input reaches, but its equivalence proof with an invariant ends
+  undecided, because the invariant is not yet inductive (TITLIS-IQC
+  mutants, section 3). The other survivors of run r08's mutant check, in
+  mon_fbuf, est_dither and est_corr, are proved equivalent by the
+  project's own proofs (TITLIS-IQC mutants, section 3).
+- The timing abstract of run r08 misses its check. Timed through the
+  models, input setup of the tx and scan_in ports and output hold of the
+  bias ports read up to 8.9 ps better than flat timing, against a window of
+  5 ps, and the hold of lanes 2 and 3 up to 5.1 ps. A chip that times the
+  models should allow 9 ps more on those checks, or time the block flat,
+  until the models are fixed (TITLIS-IQC hand-off views, section 8).
+- The routed design of run r08 holds 76,444 placed cells by sign-off's
+  count, 1.53 times the requirements' estimate of 50,000 at NTAPS 4, the
+  nearest of the accepted values, because the FFT and the estimator came
+  out at 3.4 and 2.2 times their first estimates. The specification's
+  planned size of 75,100 is the measured one (TITLIS-IQC specification,
+  section 15.3), which r08 meets at 1.02 times, and an area recovery is
+  later work.
+- The margins are small. In run r08 core_clk skew passes with 6.7 ps of
+  margin (73.3 ps against 80 ps) and the east window at SS with 1.5 ps
+  (+18.5 ps against +20 ps). The lanes' launch flops set both ends of the
+  skew, and no stage of the tree is shared by every sink, so no OCV is
+  removed from it. The SS window's margin is that of the falling pairs'
+  late figures (section 5).

@@ -2,13 +2,38 @@
 TITLIS-IQC release notes
 =========================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is the block ``titlis_iqc`` as built by run r08, ``make
+signoff`` of commit 627b0d6 in a clean clone with an empty ``build/``,
+uninterrupted. It was judged by a whole ``signoff run
+signoff/titlis_iqc.toml --record``, by the project's own checks on the
+same final database, and by ``signoff run signoff/titlis_iqc.toml
+--release`` on the same build, whose last line was ``SIGNOFF PASS titlis_iqc: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``.
+
+The sign-off command passes in both modes at every corner, and every own
+check of the targets that it does not measure passes: core_clk insertion
+281.3 ps and skew 73.3 ps, the east window at SS (−17.1 to +18.5 ps) and at
+FF (−9.2 to +8.1 ps), cells and SLVT share, idle power, scan shift and the
+four-state reset check. Release 1.1 is therefore signed off.
+
+Against release 1.0 the clock stage feeds each lane gate from the pin by a
+trunk of inverter pairs, so that both edges of the forwarded clock and its
+data pass the same stages, gives each macro a clock buffer at its pins on
+a branch that is balanced with the flops, and moves stray registers to
+leaf nets. The ECO stage trims the tree by threshold voltage on the routed
+design and times it in sign-off's four views. The implementation
+constraints repair input hold 15 ps beyond the budget. The RTL is
+unchanged.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the block ``titlis_iqc`` as built by run r05, ``make signoff``
-of commit 40711d6 in a clean clone. The commits after it change documents,
-records and the generated views only, so the flow of the release commit
-rebuilds the same database. The release was judged by ``signoff run
+of commit 40711d6 in a clean clone, and stays buildable from that commit.
+The release was judged by ``signoff run
 signoff/titlis_iqc.toml --release`` on run r05's build.
 
 Its last line was ``SIGNOFF PASS titlis_iqc: 29 passed; not applicable:
@@ -18,10 +43,10 @@ both modes at every corner, but release 1.0 is not signed off. By the
 specification's rule the block is signed off only when the command passes
 and the project's own checks of the targets that it does not measure pass
 as well, and two of those fail on r05: core_clk skew (114.3 ps against
-80 ps) and the east window at SS (−23.0 to +18.7 ps against ±20 ps). Both
-stand open in section 4 and in ``signoff/pending``.
+80 ps) and the east window at SS (−23.0 to +18.7 ps against ±20 ps).
+Release 1.1 meets both.
 
-2 Contents
+3 Contents
 ==========
 
 The release contains the items below. Views that may not be kept in the
@@ -41,43 +66,53 @@ Liberty models             views/lib/, func and shift at SS, TT and FF,
 Pin orders                 views/pins/, one table per edge
 GDS, netlists, SPEF        make views (views/gds, views/netlist,
                            views/spef), not kept in the repository
-Sign-off record            runs/signoff.csv, runs/r05_closure.rst
+Sign-off record            runs/signoff.csv, runs/r08_release.rst,
+                           runs/r08_east_pins.rst
 =========================  =================================================
 
-3 Figures
+4 Figures
 =========
 
-The figures of the release are those of run r05. Sign-off figures are the
-worst over both modes and the three corners.
+The figures of release 1.1 are those of run r08, with release 1.0's (run
+r05) beside them. Sign-off figures are the worst over both modes and the
+three corners.
 
-=================================  ==============  =======================
-Figure                             Limit           r05
-=================================  ==============  =======================
-Setup slack                        ≥ 0             +21.9 ps (func SS)
-Hold slack                         ≥ 0             +2.6 ps (FF)
-Clock pin slew, TT                 ≤ 60 ps         38.7 ps
-IR drop                            ≤ 2.5%          1.06%
-Power at full load, SS             for reference   89.6 mW
-Idle against full load, SS         ≤ 15%           5.5%
-Die area                           ≤ 23,200 µm²    23,063.9 µm²
-Transmit latency                   ≤ 9 cycles      9
-Tap update after period end        ≤ 1,024 cycles  773
-core_clk insertion                 ≤ 350 ps        303.4 ps
-core_clk skew                      ≤ 80 ps         114.3 ps (open)
-East data to fclk, SS              ±20 ps          −23.0 to +18.7 ps (open)
-East data to fclk, FF              ±20 ps          −4.4 to +10.8 ps
-=================================  ==============  =======================
+=================================  ==============  =======================  =======================
+Figure                             Limit           r08, release 1.1         r05, release 1.0
+=================================  ==============  =======================  =======================
+Setup slack                        ≥ 0             +20.2 ps (func SS)       +21.9 ps (func SS)
+Hold slack                         ≥ 0             +9.6 ps (FF)             +2.6 ps (FF)
+Clock pin slew, TT                 ≤ 60 ps         39.9 ps                  38.7 ps
+IR drop                            ≤ 2.5%          1.06%                    1.06%
+Power at full load, SS             for reference   89.8 mW                  89.6 mW
+Idle against full load, SS         ≤ 15%           5.6%                     5.5%
+Die area                           ≤ 23,200 µm²    23,063.9 µm²             23,063.9 µm²
+Placed cells                       75,100 planned  76,444                   76,156
+Transmit latency                   ≤ 9 cycles      9                        9
+Tap update after period end        ≤ 1,024 cycles  773                      773
+core_clk insertion                 ≤ 350 ps        281.3 ps                 303.4 ps
+core_clk skew                      ≤ 80 ps         73.3 ps                  114.3 ps (miss)
+East data to fclk, SS              ±20 ps          −17.1 to +18.5 ps        −23.0 to +18.7 ps (miss)
+East data to fclk, FF              ±20 ps          −9.2 to +8.1 ps          −4.4 to +10.8 ps
+=================================  ==============  =======================  =======================
 
-4 Open items
+5 Open items
 ============
 
-- core_clk skew is 114.3 ps against 80 ps, set by the accumulator clock
-  gate's tree (its macros late, one flop early).
-- The east window misses at SS by 3.0 ps on the falling pairs. Branch
-  lane-trunk (run r06) meets it at both corners but has not been signed off
-  and raises the skew.
-- The ECO stage records its repair but routes no round, because the
-  detailed router crashed on the round.
-- The mon_capture mutant survives, argued but not proved unobservable.
-- The retimer trim must take each pin's figures from the per-pin table of
-  run r05, with the SS falling pairs outside ±20 ps.
+- The ECO stage's routed round does not yet route. The stage times
+  the routed design in sign-off's four views and agrees with sign-off to
+  0.1 ps in each (run r08), but a round that keeps the untouched wires
+  stopped twice with the router's DRT-1231 on untouched register pins that
+  lie on the edge of a router work area, after 67 violations at its second
+  iteration (``runs/r08_release.rst``, section 7). The stage passes the
+  database on unchanged when no view misses, as on r08.
+- The mon_capture mutant survives. Its equivalence proof ends undecided.
+- The timing abstract misses its check on five port groups: the models
+  read input setup and output hold up to 8.9 ps better than flat timing
+  (window 5 ps). Until it is fixed, a chip that times the models should
+  allow 9 ps more there (TITLIS-IQC hand-off views, section 8).
+- Skew has 6.7 ps of margin and the east window at SS 1.5 ps. The root
+  buffer at the clock pin, which took 7 ps off the skew at global route,
+  has no routed run yet.
+- The retimer trim takes each pin's figures from the per-pin table of run
+  r08 (``runs/r08_east_pins.rst``).

@@ -172,7 +172,9 @@ global_connect
 # ------------------------------------------------------------------------------
 
 # Nets whose pins were reconnected, resized or moved lose their wires, so that
-# the router connects them again. Every other wire stays.
+# the router connects them again. Every other wire stays, and so do the guides
+# of every net. The incremental global route gives new guides to the nets it
+# rerouted and keeps the others.
 set dirty {}
 dict for {name pins} [net_pins] {
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
@@ -195,72 +197,76 @@ if {![llength $dirty]} {
   exit
 }
 destroy_wires $dirty
-line "  [llength $changed] cells added or resized, [llength $dirty] nets to route: [join $dirty {, }]"
+line "  [llength $changed] cells added or resized, [llength $dirty] nets changed: [join $dirty {, }]"
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco_$view.rpt
 
-# The detailed router routes every net that has guides, and the block keeps
-# guides on all of them. Routed nets put theirs aside until the router is
-# done, so that only the nets without wires are routed and every other wire
-# stays as it is.
-set kept_guides {}
-proc clear_routed_guides {} {
-  set count 0
+# The global router also takes the wires off every net that it saw change,
+# so the nets to route are those left without wires.
+proc unrouted_nets {} {
+  set found {}
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    dict set ::kept_guides $net $guides
-    $net clearGuides
-    incr count
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend found [$net getName]
   }
-  return $count
+  return $found
 }
-
-proc restore_guides {} {
-  set routed {}
-  foreach net [$::block getNets] {
-    if {[llength [$net getGuides]]} {
-      dict set routed $net 1
-    }
-  }
-  dict for {net guides} $::kept_guides {
-    if {[dict exists $routed $net]} continue
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
+set unrouted [unrouted_nets]
+set unguided {}
+foreach name $unrouted {
+  if {![llength [[$block findNet $name] getGuides]]} {
+    lappend unguided $name
   }
 }
-line "  guides cleared on [clear_routed_guides] routed nets"
+line "  [llength $unrouted] nets to route: [join $unrouted {, }]"
+if {[llength $unguided]} {
+  error "nets to route without guides: [join $unguided {, }]"
+}
 
-# Pin access is computed again for the whole block, and a pin of an untouched
-# net can be left without an access point (DRT-1231). Such nets lose their
-# wires as well, are routed globally again and the router runs again. A pin
-# taken off and put back marks its net for the incremental global route.
+# The router reads every net that has wires as routed. Its first three
+# iterations route only the nets without wires and leave the others as they
+# are. From the fourth on it repairs violations, and may then rip up and
+# reroute any net beside them, which needs that net's guides.
+#
+# On a routed database the router finds a routed net's pin from the wires in
+# each work area, and stops with DRT-1231 where a register pin lies on a work
+# area's edge with its wire on one side and its access points on the other.
+# Such nets lose their wires as well, are routed globally again and the
+# router runs again. A pin taken off and put back marks its net for the incremental
+# global route.
+proc access_failures {text} {
+  set found {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $text] {
+    set iterm [$::block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      set bterm [$::block findBTerm [lindex [split $pin /] end]]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    if {$net ne "NULL"} {
+      lappend found [$net getName]
+    }
+  }
+  return [lsort -unique $found]
+}
+
 set route_log $::env(REPORT_DIR)/drt_eco_$view.log
+set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
     tee -file $route_log [list detailed_route \
       -output_drc $::env(REPORT_DIR)/drc_eco_$view.rpt \
       -droute_end_iter $::env(DRT_END_ITER) \
+      -save_guide_updates \
       -verbose 1]
   } message]
   if {!$failed} break
   set stream [open $route_log]
   set text [read $stream]
   close $stream
-  set access {}
-  foreach found [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
-    foreach word [split $found " \t()',"] {
-      if {$word ne "" && [$block findNet $word] ne "NULL"} {
-        lappend access $word
-      }
-    }
-  }
-  set access [lsort -unique $access]
+  set access [access_failures "$text\n$message"]
   if {![llength $access] || $attempt == 3} {
     error "detailed_route failed: $message"
   }
@@ -274,19 +280,34 @@ for {set attempt 1} {1} {incr attempt} {
     $iterm connect $net
   }
   global_route -end_incremental
-  clear_routed_guides
 }
 
 set stream [open $route_log]
 set text [read $stream]
 close $stream
+# Violations, time and memory of each iteration, from the router's own lines
+foreach row [split $text \n] {
+  if {[regexp {DRT-0195\] Start (\d+)} $row -> iteration]} continue
+  if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $row -> count]} continue
+  if {[info exists count] && [regexp {DRT-0267\].*elapsed time = (\S+), memory = (\S+) .*peak = (\S+)} \
+      $row -> elapsed memory peak]} {
+    line [format "  iteration %2d  %6d violations  %s  %.1f GB, peak %.1f GB" \
+      $iteration $count $elapsed [expr {$memory / 1024.0}] [expr {$peak / 1024.0}]]
+    unset count
+  }
+}
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $text] end]
-line "  detailed route: $violations violations after the last iteration"
+line [format "  detailed route: %s violations after the last iteration, %.1f min" \
+  $violations [expr {([clock seconds] - $route_start) / 60.0}]]
 if {$violations ne "0"} {
   error "the ECO round left $violations routing violations"
 }
 
-restore_guides
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  error "nets left without wires: [join $unrouted {, }]"
+}
+check_antennas -report_file $::env(REPORT_DIR)/antenna_eco_$view.rpt
 save_stage
 
 # ------------------------------------------------------------------------------
