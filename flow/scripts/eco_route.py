@@ -130,6 +130,40 @@ def movable(net):
     return net.getSigType() not in ("CLOCK", "POWER", "GROUND") and net.getNonDefaultRule() is None
 
 
+# A wire's segments and patches are separate boxes. As special wires the
+# router checks each box's edges on its own, so that the end of a patch
+# inside a wire reads as an end of line: in run r11 the two patches of one
+# via's landing on M2 kept an end-of-line spacing violation against a
+# neighbour 18 nm away, which the same wire had not had in the release.
+# Boxes on one layer that abut or overlap with the same span are merged.
+def merged(shapes):
+    out = [item for item in shapes if item[0] != "box"]
+    by_layer = {}
+    for kind, layer, box in shapes:
+        if kind == "box":
+            by_layer.setdefault(layer.getName(), (layer, []))[1].append(
+                [box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+    for layer, boxes in by_layer.values():
+        changed = True
+        while changed:
+            changed = False
+            for i in range(len(boxes)):
+                for j in range(i + 1, len(boxes)):
+                    a, b = boxes[i], boxes[j]
+                    same_y = a[1] == b[1] and a[3] == b[3] and a[0] <= b[2] and b[0] <= a[2]
+                    same_x = a[0] == b[0] and a[2] == b[2] and a[1] <= b[3] and b[1] <= a[3]
+                    inside = a[0] <= b[0] and a[1] <= b[1] and b[2] <= a[2] and b[3] <= a[3]
+                    if same_y or same_x or inside:
+                        boxes[i] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                        del boxes[j]
+                        changed = True
+                        break
+                if changed:
+                    break
+        out += [("box", layer, tuple(box)) for box in boxes]
+    return out
+
+
 PIN_LAYERS = set(env.get("ECO_PIN_LAYERS", "").split())
 cleared = []
 held = 0
@@ -146,9 +180,9 @@ for net in block.getNets():
         cleared.append(net.getName())
         continue
     swire = odb.dbSWire.create(net, "ROUTED")
-    for kind, item, where in shapes:
+    for kind, item, where in merged(shapes):
         if kind == "box":
-            odb.dbSBox.create(swire, item, where.xMin(), where.yMin(), where.xMax(), where.yMax(), "NONE")
+            odb.dbSBox.create(swire, item, *where, "NONE")
         else:
             odb.dbSBox.create(swire, item, where[0], where[1], "NONE")
         boxes += 1
@@ -200,6 +234,60 @@ def route_lines(text):
 # because the last violations of such a kind are not repaired by more
 # iterations.
 drc = f"{env['ECO_REPORTS']}/drc_route.rpt"
+NEAR = 300
+
+
+# Every shape and pin within NEAR of a violation the router left, as the
+# smallest case of the fault for the report
+def near_violations(markers):
+    out = open(f"{env['ECO_REPORTS']}/near_violations.txt", "w")
+
+    def close(x1, y1, x2, y2):
+        return any(x1 < m[2] + NEAR and m[0] - NEAR < x2 and y1 < m[3] + NEAR and m[1] - NEAR < y2
+                   for m in markers)
+
+    def um(*values):
+        return " ".join(f"{v / 1000:.3f}" for v in values)
+
+    for m in markers:
+        out.write(f"violation {um(*m)}\n")
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if not close(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            continue
+        out.write(f"inst {inst.getName()} {inst.getMaster().getName()} {inst.getOrient()} "
+                  f"{um(box.xMin(), box.yMin())}\n")
+        for iterm in inst.getITerms():
+            if iterm.getNet() is None or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                for shape in mpin.getGeometry():
+                    p1 = odb.Point(shape.xMin(), shape.yMin())
+                    p2 = odb.Point(shape.xMax(), shape.yMax())
+                    inst.getTransform().apply(p1)
+                    inst.getTransform().apply(p2)
+                    out.write(f"  pin {iterm.getMTerm().getName()} {shape.getTechLayer().getName()} "
+                              f"{um(min(p1.x(), p2.x()), min(p1.y(), p2.y()), max(p1.x(), p2.x()), max(p1.y(), p2.y()))} "
+                              f"{iterm.getNet().getName()}\n")
+    for net in block.getNets():
+        rows = []
+        if net.getWire() is not None:
+            for kind, item, where in wire_shapes(net.getWire()):
+                if kind == "box" and close(where.xMin(), where.yMin(), where.xMax(), where.yMax()):
+                    rows.append(f"  wire {item.getName()} {um(where.xMin(), where.yMin(), where.xMax(), where.yMax())}")
+                elif kind != "box" and close(where[0], where[1], where[0], where[1]):
+                    rows.append(f"  wire {item.getName()} at {um(*where)}")
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if close(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()):
+                    name = sbox.getTechVia().getName() if sbox.getTechVia() else (
+                        sbox.getBlockVia().getName() if sbox.getBlockVia() else sbox.getTechLayer().getName())
+                    rows.append(f"  held {name} {um(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())}")
+        if rows:
+            out.write(f"net {net.getName()}\n" + "\n".join(rows) + "\n")
+    out.close()
+    line(f"  shapes within {NEAR} nm of the violations: {env['ECO_REPORTS']}/near_violations.txt")
+
 CLEAR_MARGIN = 2000
 rounds = [env.get("ECO_FIRST_ITER", "10")] + [env["DRT_END_ITER"]] * 2
 for number, iterations in enumerate(rounds, 1):
@@ -235,6 +323,7 @@ for number, iterations in enumerate(rounds, 1):
             if net.getName() in blocking:
                 break
     if not blocking or number == len(rounds):
+        near_violations(markers)
         sys.exit(f"the ECO's nets left {violations} routing violations")
     design.evalTclString("global_route -start_incremental")
     for name in sorted(blocking):
