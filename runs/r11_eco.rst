@@ -120,25 +120,51 @@ script stopped with "the ECO's nets left 1 routing violations".
 
 The two nets are the A1 and A2 inputs of one AO221x1 gate of the release
 at (41.364, 137.700) µm. A1's net gained a load from the patch, so its
-access to A1 was routed again, and a new gate of the patch (an AO21x1 of
-REVISION's cone) was legalized directly below it, against the row
-boundary, where its own pins take the M2 tracks that the two pins' access
-used. Every wire near the pins could be moved in round 2 and the violation
-stayed, so its cause is the placement of the new gate, not a held wire.
-The ECO's legalization places the new gates with no padding, while the
-flow's placement keeps one site on each side of every cell (PLACE_PAD).
-The stage now legalizes the new gates with the flow's padding. With it the
-apply step placed the 729 gates legally (total displacement 810.1 µm, at
-most 4.5 µm), but the gate below the AO221x1 moved by one site only, since
-the padding acts along the row, so padding alone may not remove the
-violation. The route of the padded patch was not run.
+access to A1 was routed again. A new gate of the patch (an AO21x1 of
+REVISION's cone) was legalized directly below it. Attempt 4's record took
+that gate's placement for the cause, since every wire near the pins could
+be moved in round 2. Attempts 5 and 6 (section 6) show that this was wrong.
 
-6 Not run
-=========
+6 Attempts 5 and 6
+==================
 
-No routed ECO database exists yet, so the ECO's sign-off, its [frozen]
-figures, its timing in the four views and the own checks on its database
-were not run. The bench, coverage and mutant checks of the ECO's
+The release's wiring of the A2 net ends in a via whose M2 landing carries
+two patch boxes (41.620 to 41.638 and 41.638 to 41.661 µm, both from
+137.808 to 137.826 µm). The DEF writes them as two RECTs. The scratch
+session made each box a special wire of its own, and the router checks a
+special wire's boxes one at a time. Each 18 nm box then has four ends of
+line, and the left box's lower end lies 18 nm above net6125's M2 wire, so
+M2's end-of-line rules (LEF58_SPACING ENDOFLINE 0.025 and LEF58_EOLKEEPOUT)
+were broken by a shape that is not an end in the merged layout. The
+violation's box (41.620 to 41.638 µm) is exactly that patch box.
+``eco_route.py`` (commit 9ad06f9) now merges each held net's boxes on one
+layer where they abut or overlap with the same span, or where one holds
+the other (for the unpadded placement, 1,295,717 held shapes became
+1,186,885), and writes the shapes
+within 300 nm of any violation that is left to ``near_violations.txt``.
+
+=======  ===========================================  ==================================  =================
+Attempt  Placement and threads                        Violations by iteration             Result
+=======  ===========================================  ==================================  =================
+5        padded (commit aeffaaf), 8 threads           6881, 1629, 1280, 144, 25, 15, 15,  0 violations,
+                                                      0                                   25.5 min, 13.3 GB
+6        unpadded, as attempts 2 to 4, 4 threads      6915, 1528, 1266, 109, 7, 4, 4, 0   0 violations,
+                                                      (with attempt 5 running beside it)  36.6 min, 12.7 GB
+=======  ===========================================  ==================================  =================
+
+Both routed 1,556 and 1,558 nets (986 of the patch and 570 or 572 over new
+gates) to 0 violations in round 1, so the merge cured the fault with and
+without the padding. Why the second rounds of attempts 3 and 4, with the
+A2 net cleared, kept the violation was not found. Attempt 6's output was
+not used, since its patched database was rebuilt while it ran. The stage
+keeps the padding, which matches the flow's legalization. Run r12
+is the ECO's build from the committed scripts.
+
+7 Not run in this run
+=====================
+
+The ECO's sign-off, its [frozen] figures on the routed database, its timing
+in the four views and the own checks are recorded in run r12. The bench, coverage and mutant checks of the ECO's
 configuration ran on the patched RTL (``make eco_function``)::
 
     PASS  lock         1 of 1 items passed
