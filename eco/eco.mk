@@ -85,12 +85,14 @@ $(ECO_FLOW)/patch.tcl: $(ECO_FLOW)/patch.inputs
 	  --report $(ECO_REPORTS)/patch.txt --work $(ECO_FLOW)/prove --liberty $(ECO_LIBERTY)
 	mv $@.tmp $@
 
-# New gates in, dead gates out, new gates placed with every other cell
-# locked, and the wires of every net whose pins changed taken off
-$(eval $(call eco_inputs,7_1_patch,PLACE_PAD,$(SCRIPTS)/eco_apply.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/patch.tcl $(ECO_START)))
+# New gates in, dead gates out, the new logic repaired and placed with every
+# other cell locked, and the wires of every net whose pins changed taken off
+$(eval $(call eco_inputs,7_1_patch,PLACE_PAD SLEW_MARGIN CAP_MARGIN SETUP_MARGIN MAX_UTILIZATION SYNTH_DONT_USE \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
+  $(SCRIPTS)/eco_apply.tcl $(LOAD) $(ECO_FLOW)/patch.tcl $(ECO_START)))
 $(ECO_FLOW)/7_1_patch.odb: $(ECO_FLOW)/7_1_patch.inputs
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	IN_DB=$(ECO_START) OUT_DB=$@.tmp OUT_DEF=$(ECO_FLOW)/7_1_patch.def ECO_PATCH=$(ECO_FLOW)/patch.tcl \
+	REPORT_DIR=$(ECO_REPORTS) IN_DB=$(ECO_START) OUT_DB=$@.tmp OUT_DEF=$(ECO_FLOW)/7_1_patch.def ECO_PATCH=$(ECO_FLOW)/patch.tcl \
 	  ECO_REPORT=$(ECO_REPORTS)/apply.txt ECO_NETS=$(ECO_FLOW)/reroute.txt \
 	  $(OPENROAD) $(SCRIPTS)/eco_apply.tcl 2>&1 | tee $(ECO_LOGS)/apply.log > /dev/null
 	mv $@.tmp $@
@@ -160,6 +162,14 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/klayout.lyt
 	mv $@.tmp.gds $@
 
 eco: $(ECO_FLOW)/6_final.gds
+
+# Layout picture of the ECO's final database, its new gates in magenta
+.PHONY: eco_picture
+eco_picture: $(ECO_REPORTS)/eco.png
+
+$(ECO_REPORTS)/eco.png: $(ECO_FLOW)/6_final.odb $(SCRIPTS)/dump_instances.tcl $(SCRIPTS)/picture.py
+	IN_DB=$< BOXES=$(ECO_REPORTS)/boxes.txt $(OPENROAD) $(SCRIPTS)/dump_instances.tcl > $(ECO_LOGS)/dump_instances.log 2>&1
+	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(ECO_REPORTS)/boxes.txt $@
 
 # ------------------------------------------------------------------------------
 # Sign-off and own checks of the ECO

@@ -19,17 +19,25 @@
      .test_en_i(scan_mode),
      .gclk_o   (gclk)
    );
-@@ -207,18 +210,22 @@
+@@ -207,18 +210,32 @@
    // Frame counters and restart
    // --------------------------------------------------------------------------
  
 +  // A clear takes off the counts that the clearing write returned, so that
-+  // frames counted after the word was taken stay counted.
-+  logic [15:0] frames_base;
-+  logic [15:0] skipped_base;
++  // frames counted after the word was taken stay counted. The word holds the
++  // counts of the cycle before the clear, and a counter steps by at most one
++  // a cycle, so that what is left is 0 or 1: 1 where bit 0 differs from the
++  // word's. The clear then selects that count, and no subtraction lies
++  // between the register port and the counters.
++  logic frames_left;
++  logic skipped_left;
++  logic frames_step;
++  logic skipped_step;
 +
-+  assign frames_base  = clear_i ? frames_o - clear_word_i[15:0] : frames_o;
-+  assign skipped_base = clear_i ? skipped_o - clear_word_i[31:16] : skipped_o;
++  assign frames_left  = frames_o[0] ^ clear_word_i[0];
++  assign skipped_left = skipped_o[0] ^ clear_word_i[16];
++  assign frames_step  = frame_start && !hold_i;
++  assign skipped_step = frame_start && hold_i;
 +
    always_ff @(posedge gclk) begin
      if (rst) begin
@@ -43,8 +51,10 @@
 -      if (frame_start && hold_i) begin
 -        skipped_o <= skipped_o + 16'd1;
 -      end
-+      frames_o  <= frames_base + 16'(frame_start && !hold_i);
-+      skipped_o <= skipped_base + 16'(frame_start && hold_i);
++      frames_o  <= clear_i ? 16'(frames_left) + 16'(frames_step)
++                           : frames_o + 16'(frames_step);
++      skipped_o <= clear_i ? 16'(skipped_left) + 16'(skipped_step)
++                           : skipped_o + 16'(skipped_step);
        restart_o <= frame_start & restart_i;
      end
    end
@@ -79,7 +89,7 @@
    output logic [15:0]            updates_o,
    output logic [15:0]            invalid_o
  );
-@@ -207,8 +209,14 @@
+@@ -207,8 +209,17 @@
    // Counters
    // --------------------------------------------------------------------------
  
@@ -87,16 +97,19 @@
 -  logic count_invalid_q;
 +  logic        count_update_q;
 +  logic        count_invalid_q;
-+  logic [15:0] updates_base;
-+  logic [15:0] invalid_base;
++  logic        updates_left;
++  logic        invalid_left;
 +
-+  // A clear takes off the counts that the clearing write returned.
-+  assign updates_base = clear_i ? updates_o - clear_word_i[15:0] : updates_o;
-+  assign invalid_base = clear_i ? invalid_o - clear_word_i[31:16] : invalid_o;
++  // A clear takes off the counts that the clearing write returned. The word
++  // holds the counts of the cycle before the clear and a counter steps by at
++  // most one a cycle, so that 0 or 1 is left: 1 where bit 0 differs from the
++  // word's (as in acc).
++  assign updates_left = updates_o[0] ^ clear_word_i[0];
++  assign invalid_left = invalid_o[0] ^ clear_word_i[16];
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -219,12 +227,8 @@
+@@ -219,12 +230,10 @@
      end else begin
        count_update_q  <= commit_o;
        count_invalid_q <= period_invalid;
@@ -106,8 +119,10 @@
 -      if (count_invalid_q) begin
 -        invalid_o <= invalid_o + 16'd1;
 -      end
-+      updates_o       <= updates_base + 16'(count_update_q);
-+      invalid_o       <= invalid_base + 16'(count_invalid_q);
++      updates_o       <= clear_i ? 16'(updates_left) + 16'(count_update_q)
++                                 : updates_o + 16'(count_update_q);
++      invalid_o       <= clear_i ? 16'(invalid_left) + 16'(count_invalid_q)
++                                 : invalid_o + 16'(count_invalid_q);
      end
    end
  

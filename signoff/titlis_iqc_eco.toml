@@ -18,7 +18,7 @@ gds   = "build/eco/flow/6_final.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# The except list is the 209 gates of the old cones that the ECO's sweep
+# The except list is the 208 gates of the old cones that the ECO's sweep
 # removes, as eco_apply.tcl reports them (build/eco/flow/reports/apply.txt).
 [frozen]
 start  = "build/flow/6_final.odb"
@@ -88,7 +88,6 @@ except = [
   "u_acc.skipped_o[15]_reg_D_AOI21x1_ASAP7_75t_SL_Y",
   "u_acc.skipped_o[15]_reg_D_AOI21x1_ASAP7_75t_SL_Y_B_OAI21x1_ASAP7_75t_R_Y",
   "u_acc.skipped_o[1]_reg_D_AND3x1_ASAP7_75t_R_Y",
-  "u_acc.skipped_o[1]_reg_D_AND3x1_ASAP7_75t_R_Y_C_OAI21x1_ASAP7_75t_R_Y",
   "u_acc.skipped_o[1]_reg_QN_OR3x1_ASAP7_75t_SL_B",
   "u_acc.skipped_o[2]_reg_D_AND3x1_ASAP7_75t_R_Y",
   "u_acc.skipped_o[2]_reg_D_AND3x1_ASAP7_75t_R_Y_C_NAND2x1_ASAP7_75t_R_Y",

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   set unit [lindex [split $name "./"] 0]
   if {[$master isBlock]} {
     set unit macro
-  } elseif {![string match u_* $unit] && ![string match g_lane* $unit]} {
+  } elseif {![string match u_* $unit] && ![string match g_lane* $unit] && $unit ne "eco"} {
     set unit other
   }
   set box [$inst getBBox]

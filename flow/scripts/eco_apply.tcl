@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+read_libraries
 read_db $::env(IN_DB)
 source $::env(ECO_PATCH)
 
@@ -245,9 +246,88 @@ if {[llength $unplaced]} {
   error "[llength $unplaced] new gates have no placed neighbour"
 }
 
+# ------------------------------------------------------------------------------
+# Timing repair of the new logic
+# ------------------------------------------------------------------------------
+
+# The patch's gates come from synthesis without wires, and some of them load
+# nets of the release. As in the flow's repair stages, slew, capacitance and
+# setup are repaired on placement parasitics with the flow's margins, but
+# only on the patch: every cell of the start and every net whose pins the
+# patch leaves alone is held. Cells that the repair adds take the ECO's
+# prefix, as the new gates do.
+set ::clock_tree_built 1
+define_scenes
+read_constraints
+set_parasitics
+set_propagated_clock [all_clocks]
+set_dont_use $::env(SYNTH_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+
+set is_new [dict create]
+foreach inst $added {
+  dict set is_new [$inst getName] 1
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+estimate_parasitics -placement
+line "before repair: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(MAX_UTILIZATION)
+estimate_parasitics -placement
+line "after repair: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+# The repair may also take out or resize a new gate, so the new cells are
+# counted again by name.
+set repaired 0
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst rename "eco.[$inst getName]"
+    incr repaired
+  }
+  if {[string match eco.* [$inst getName]]} {
+    lappend added $inst
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      touch [$iterm getNet]
+    }
+  }
+}
+line "cells added by the repair: $repaired"
+
 # Cells of the start are locked, so that only the new gates move. The new
-# gates keep the flow's site on each side, because a gate that abuts a cell
-# of the start takes the M2 tracks of that cell's pin access.
+# gates keep the flow's site on each side, as every cell has in the flow's
+# legalization.
 set padded {}
 foreach inst $added {
   lappend padded [sta::find_instance [$inst getName]]

@@ -9,7 +9,8 @@ import klayout.lay as lay
 
 boxes_file, picture = sys.argv[1], sys.argv[2]
 
-# Unit groups and their colours
+# Unit groups and their colours; the gates that an ECO adds (named eco.*)
+# come last, so that they are drawn over the rest
 groups = {
     "transmit": (0xd04040, ["u_tx_in", "u_tx_align", "u_tx_fir", "u_tx_coef", "u_tx_ctrl", "g_lane"]),
     "fft":      (0x40a040, ["u_fft", "u_mon_fbuf", "u_mon_capture", "u_cg_mon"]),
@@ -18,6 +19,7 @@ groups = {
     "regs":     (0x2080c0, ["u_regs", "u_reg_port"]),
     "macro":    (0x404040, ["macro"]),
     "other":    (0xa0a0a0, []),
+    "eco":      (0xff00ff, ["eco"]),
 }
 
 def group_of(unit):
