@@ -352,3 +352,16 @@ The review found no fault for a clear during a core_clk reset, an access
 in the first cycle after one, a clear of one register while the other
 counts, counter wrap, scan shift and capture, or the handshake bounds of
 the interface.
+
+The first RTL of the change subtracted the returned word from each counter
+behind the register port's address decode, and run r12's first build
+missed setup at SS by 876 ps on that path. The RTL now takes what is left
+after the clear as 0 or 1, from bit 0 of the counter against bit 0 of the
+word. This rests on two facts of the design, not on a check in hardware:
+the word is taken exactly one core_clk cycle before the clear (the
+register port loads the read word at the start of the access and raises
+the write in the next cycle), and each counter steps by at most one a
+cycle. A later change that breaks either fact breaks the clear. The
+counters run covers a clear in mid-count and a clear that meets an
+increment on both registers; no formal proof of the equivalence with the
+subtraction was made.

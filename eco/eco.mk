@@ -102,15 +102,29 @@ $(ECO_FLOW)/7_1_patch.odb: $(ECO_FLOW)/7_1_patch.inputs
 # With all of them held, the router left 76 shorts on M2 after 12 iterations.
 ECO_PIN_LAYERS = M1 M2
 
+ECO_ROUTE_ENV = ECO_REPORT=$(ECO_REPORTS)/route.txt ECO_REPORTS=$(ECO_REPORTS) ECO_PIN_LAYERS="$(ECO_PIN_LAYERS)"
+
 $(eval $(call eco_inputs,7_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER DRT_END_ITER ECO_PIN_LAYERS,\
   $(SCRIPTS)/eco_route.py $(ECO_FLOW)/7_1_patch.odb))
 $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
 	rm -f $(ECO_REPORTS)/route.txt
-	IN_DEF=$(ECO_FLOW)/7_1_patch.def IN_DB=$(ECO_FLOW)/7_1_patch.odb OUT_DB=$@.tmp \
-	  ECO_NETS=$(ECO_FLOW)/reroute.txt ECO_REPORT=$(ECO_REPORTS)/route.txt ECO_REPORTS=$(ECO_REPORTS) \
-	  ECO_PIN_LAYERS="$(ECO_PIN_LAYERS)" \
-	  openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
+	ECO_STAGE=route IN_DEF=$(ECO_FLOW)/7_1_patch.def IN_DB=$(ECO_FLOW)/7_1_patch.odb OUT_DB=$@.tmp \
+	  OUT_DEF=$(ECO_FLOW)/7_2_route.def ECO_NETS=$(ECO_FLOW)/reroute.txt ECO_ROUTED=$(ECO_FLOW)/routed.txt \
+	  $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
 	  2>&1 | tee $(ECO_LOGS)/route.log > /dev/null
+	mv $@.tmp $@
+
+# The routed nets and their held neighbours, as regular wires in a second
+# session, so that the router judges every rule between them
+ECO_NEIGHBOUR = 60
+
+$(eval $(call eco_inputs,7_3_neighbour,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER DRT_END_ITER ECO_NEIGHBOUR,\
+  $(SCRIPTS)/eco_route.py $(ECO_FLOW)/7_2_route.odb))
+$(ECO_FLOW)/7_3_neighbour.odb: $(ECO_FLOW)/7_3_neighbour.inputs
+	ECO_STAGE=neighbour IN_DEF=$(ECO_FLOW)/7_2_route.def IN_DB=$(ECO_FLOW)/7_2_route.odb OUT_DB=$@.tmp \
+	  ECO_NETS=$(ECO_FLOW)/routed.txt ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) \
+	  $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
+	  2>&1 | tee $(ECO_LOGS)/neighbour.log > /dev/null
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
@@ -122,19 +136,19 @@ $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
 .PHONY: eco_timing
 eco_timing: $(ECO_REPORTS)/eco.txt
 
-$(ECO_REPORTS)/eco.txt: $(ECO_FLOW)/7_2_route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl
+$(ECO_REPORTS)/eco.txt: $(ECO_FLOW)/7_3_neighbour.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl
 	rm -f $@
 	for view in $(ECO_VIEWS); do \
 	  ECO_VIEW=$$view ECO_EDITS= ECO_ROUTE=0 REPORT_DIR=$(ECO_REPORTS) FLOW_DIR=$(ECO_FLOW) \
-	    IN_DB=$(ECO_FLOW)/7_2_route.odb OUT_DB=$(ECO_FLOW)/timing_$$view.odb \
+	    IN_DB=$(ECO_FLOW)/7_3_neighbour.odb OUT_DB=$(ECO_FLOW)/timing_$$view.odb \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(ECO_LOGS)/timing_$$view.log > /dev/null || exit 1; \
 	done
 	rm -f $(ECO_FLOW)/timing_*.odb $(ECO_FLOW)/eco_*.spef
 	@cat $@
 
-$(eval $(call eco_inputs,7_4_fill,FILL_CELLS,$(SCRIPTS)/fill.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_2_route.odb))
+$(eval $(call eco_inputs,7_4_fill,FILL_CELLS,$(SCRIPTS)/fill.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_3_neighbour.odb))
 $(ECO_FLOW)/7_4_fill.odb: $(ECO_FLOW)/7_4_fill.inputs
-	IN_DB=$(ECO_FLOW)/7_2_route.odb OUT_DB=$@.tmp REPORT_DIR=$(ECO_REPORTS) \
+	IN_DB=$(ECO_FLOW)/7_3_neighbour.odb OUT_DB=$@.tmp REPORT_DIR=$(ECO_REPORTS) \
 	  $(OPENROAD) $(SCRIPTS)/fill.tcl 2>&1 | tee $(ECO_LOGS)/fill.log > /dev/null
 	mv $@.tmp $@
 

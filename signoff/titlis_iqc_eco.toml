@@ -239,14 +239,16 @@ except = [
 # Size of the change
 # ------------------------------------------------------------------------------
 
-# 66 register inputs change: 64 counter bits with a 16-bit subtract and
-# increment each, the accumulator gate's enable and one read word bit. Their
-# cones take 729 gates, which the release notes derive, and 10% more is
-# allowed. The nets are the patch's 986 and the wires over new gates.
+# 66 register inputs change: 64 counter bits, each with the choice between
+# its increment and the 0-or-1 count left by a clear, the accumulator gate's
+# enable and one read word bit. Their cones take 291 gates, which the
+# release notes derive, and 10% more is allowed for the apply step's repair.
+# The nets are the patch's 514 and the 261 whose wires pass over new gates,
+# with a quarter more for held neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max    = 800
+max    = 320
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1700
+max    = 970

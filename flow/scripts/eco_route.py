@@ -4,10 +4,21 @@
 
 # The detailed router on a routed database reroutes around every net that it
 # reads as routed and can stop on pins that the ECO never touched. Here it
-# runs in a scratch session read from the patched DEF, in which every net
-# that keeps its wires is made special, with its shapes as special wires, so
-# that the router sees them as fixed and routes only the ECO's nets. Their
-# wiring is then copied into the patched database.
+# runs in a scratch session read from a DEF, in which every net that keeps
+# its wires is made special, with its shapes as special wires, so that the
+# router sees them as fixed. The wiring of the nets that it routed or moved
+# is then copied into the patched database.
+#
+# ECO_STAGE=route routes the nets whose pins the patch changed, and those
+# whose wires cross a new gate. The router does not judge corner spacing
+# between its wires and special wires (run r12's first build: 364 corner
+# spacing violations on M2 to M4 at sign-off, each between a routed net and
+# a held one, after the router had reported none), and a held net's wires
+# cannot be freed within one session: the router keeps the first reading of
+# the design. ECO_STAGE=neighbour therefore starts a second session from the
+# routed database's DEF, in which the routed nets and every held net with a
+# shape within ECO_NEIGHBOUR nm of theirs on the same layer are regular
+# wires, judged in full and free to move, and must end with no violation.
 
 import os
 import re
@@ -48,8 +59,8 @@ for name in reroute:
     net = block.findNet(name)
     if net is None:
         sys.exit(f"net {name} to route is not in the DEF")
-    if net.getWire() is not None:
-        sys.exit(f"net {name} to route still has wires")
+    if (net.getWire() is not None) != (env.get("ECO_STAGE", "route") == "neighbour"):
+        sys.exit(f"net {name} to route has wires in the route stage or none in the neighbour stage")
 
 
 # A patch's offsets are the four data words from its opcode on, which the
@@ -165,7 +176,65 @@ def merged(shapes):
 
 
 PIN_LAYERS = set(env.get("ECO_PIN_LAYERS", "").split())
+STAGE = env.get("ECO_STAGE", "route")
+NEIGHBOUR = int(env.get("ECO_NEIGHBOUR", "60"))
+NBIN = 2000
+VIA_HALF = 40
+routed = {}
+
+
+def via_layers(via):
+    return (via.getBottomLayer().getName(), via.getTopLayer().getName())
+
+
+def file_box(layer, x1, y1, x2, y2):
+    for bx in range((x1 - NEIGHBOUR) // NBIN, (x2 + NEIGHBOUR) // NBIN + 1):
+        for by in range((y1 - NEIGHBOUR) // NBIN, (y2 + NEIGHBOUR) // NBIN + 1):
+            routed.setdefault((layer, bx, by), []).append((x1, y1, x2, y2))
+
+
+def near_routed(layer, x1, y1, x2, y2):
+    for bx in range(x1 // NBIN, x2 // NBIN + 1):
+        for by in range(y1 // NBIN, y2 // NBIN + 1):
+            for box in routed.get((layer, bx, by), ()):
+                if x1 - NEIGHBOUR < box[2] and box[0] < x2 + NEIGHBOUR \
+                        and y1 - NEIGHBOUR < box[3] and box[1] < y2 + NEIGHBOUR:
+                    return True
+    return False
+
+
+def shapes_near(shapes):
+    for kind, item, where in shapes:
+        if kind == "box":
+            if near_routed(item.getName(), where.xMin(), where.yMin(), where.xMax(), where.yMax()):
+                return True
+        elif any(near_routed(layer, where[0] - VIA_HALF, where[1] - VIA_HALF,
+                             where[0] + VIA_HALF, where[1] + VIA_HALF) for layer in via_layers(item)):
+            return True
+    return False
+
+
+def signature(wire):
+    return [(kind, item.getName(), (where.xMin(), where.yMin(), where.xMax(), where.yMax())
+             if kind == "box" else tuple(where)) for kind, item, where in wire_shapes(wire)]
+
+
+# In the neighbour stage, the nets that the route stage routed are regular,
+# and their shapes are filed for the search of neighbours.
+if STAGE == "neighbour":
+    for name in reroute:
+        for kind, item, where in wire_shapes(block.findNet(name).getWire()):
+            if kind == "box":
+                file_box(item.getName(), where.xMin(), where.yMin(), where.xMax(), where.yMax())
+            else:
+                for layer in via_layers(item):
+                    file_box(layer, where[0] - VIA_HALF, where[1] - VIA_HALF,
+                             where[0] + VIA_HALF, where[1] + VIA_HALF)
+elif STAGE != "route":
+    sys.exit(f"unknown ECO_STAGE {STAGE}")
+
 cleared = []
+given = {}
 held = 0
 boxes = 0
 for net in block.getNets():
@@ -175,9 +244,12 @@ for net in block.getNets():
     if wire is None:
         continue
     shapes = wire_shapes(wire)
-    if movable(net) and crosses_new_gate(shapes):
+    if STAGE == "route" and movable(net) and crosses_new_gate(shapes):
         odb.dbWire.destroy(wire)
         cleared.append(net.getName())
+        continue
+    if STAGE == "neighbour" and net.getNonDefaultRule() is None and shapes_near(shapes):
+        given[net.getName()] = signature(wire)
         continue
     swire = odb.dbSWire.create(net, "ROUTED")
     for kind, item, where in merged(shapes):
@@ -189,11 +261,17 @@ for net in block.getNets():
     odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1
-line(f"held as special: {held} nets, {boxes} shapes; to route: {len(reroute)} nets of the patch "
-     f"and {len(cleared)} whose wires cross a new gate on {' '.join(sorted(PIN_LAYERS)) or 'no layer'}")
-for name in cleared:
-    line(f"  crosses  {name}")
-reroute += cleared
+if STAGE == "route":
+    line(f"held as special: {held} nets, {boxes} shapes; to route: {len(reroute)} nets of the patch "
+         f"and {len(cleared)} whose wires cross a new gate on {' '.join(sorted(PIN_LAYERS)) or 'no layer'}")
+    for name in cleared:
+        line(f"  crosses  {name}")
+    reroute += cleared
+else:
+    line(f"held as special: {held} nets, {boxes} shapes; regular: the {len(reroute)} routed nets and "
+         f"{len(given)} held nets within {NEIGHBOUR} nm of their shapes")
+    for name in reroute:
+        given[name] = signature(block.findNet(name).getWire())
 
 # ------------------------------------------------------------------------------
 # Routing of the ECO's nets
@@ -204,7 +282,18 @@ design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(
     f"set_routing_layers -signal {env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']} "
     f"-clock {env['MIN_TRUNK_LAYER']}-{env['MAX_ROUTING_LAYER']}")
-design.evalTclString(f"global_route -congestion_report_file {env['ECO_REPORTS']}/congestion_route.rpt")
+# The global router skips nets that have wires, and the detailed router
+# needs guides for every regular net, so in the neighbour stage the regular
+# nets' wires are detached while the guides are made.
+detached = {}
+if STAGE == "neighbour":
+    for name in given:
+        wire = block.findNet(name).getWire()
+        wire.detach()
+        detached[name] = wire
+design.evalTclString(f"global_route -congestion_report_file {env['ECO_REPORTS']}/congestion_{STAGE}.rpt")
+for name, wire in detached.items():
+    wire.attach(block.findNet(name))
 
 # Violations, time and memory from the router's own lines
 def route_lines(text):
@@ -228,19 +317,14 @@ def route_lines(text):
     return int(violations[-1])
 
 
-# Where the router leaves violations, the held nets with a shape within
-# 2 um of one lose their wires as well, since the router may not move them,
-# and the router runs again in the same session on the nets without wires. The first round stops early,
-# because the last violations of such a kind are not repaired by more
-# iterations.
-drc = f"{env['ECO_REPORTS']}/drc_route.rpt"
+drc = f"{env['ECO_REPORTS']}/drc_{env.get('ECO_STAGE', 'route')}.rpt"
 NEAR = 300
 
 
 # Every shape and pin within NEAR of a violation the router left, as the
 # smallest case of the fault for the report
 def near_violations(markers):
-    out = open(f"{env['ECO_REPORTS']}/near_violations.txt", "w")
+    out = open(f"{env['ECO_REPORTS']}/near_violations_{STAGE}.txt", "w")
 
     def close(x1, y1, x2, y2):
         return any(x1 < m[2] + NEAR and m[0] - NEAR < x2 and y1 < m[3] + NEAR and m[1] - NEAR < y2
@@ -286,55 +370,43 @@ def near_violations(markers):
         if rows:
             out.write(f"net {net.getName()}\n" + "\n".join(rows) + "\n")
     out.close()
-    line(f"  shapes within {NEAR} nm of the violations: {env['ECO_REPORTS']}/near_violations.txt")
+    line(f"  shapes within {NEAR} nm of the violations: {env['ECO_REPORTS']}/near_violations_{STAGE}.txt")
 
-CLEAR_MARGIN = 2000
-rounds = [env.get("ECO_FIRST_ITER", "10")] + [env["DRT_END_ITER"]] * 2
-for number, iterations in enumerate(rounds, 1):
-    log = f"{env['ECO_REPORTS']}/drt_route_{number}.log"
-    route_start = time.time()
-    design.evalTclString(
-        f"tee -file {log} {{detailed_route -output_drc {drc} "
-        f"-droute_end_iter {iterations} -verbose 1}}")
-    line(f"  round {number}, at most {iterations} iterations")
-    violations = route_lines(open(log).read())
-    line(f"  detailed route: {violations} violations after the last iteration, "
-         f"{(time.time() - route_start) / 60:.1f} min")
-    if violations == 0:
-        break
-    # Every held net with a shape within CLEAR_MARGIN of a violation
-    markers = []
-    for x1, y1, x2, y2 in re.findall(
-            r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(drc).read()):
-        markers.append([int(round(float(v) * 1000)) for v in (x1, y1, x2, y2)])
+# The route stage stops after 10 iterations, since the violations that it
+# leaves against held wires are the neighbour stage's to remove.
+iterations = env["DRT_END_ITER"] if STAGE == "neighbour" else env.get("ECO_FIRST_ITER", "10")
+log = f"{env['ECO_REPORTS']}/drt_{STAGE}.log"
+route_start = time.time()
+design.evalTclString(
+    f"tee -file {log} {{detailed_route -output_drc {drc} "
+    f"-droute_end_iter {iterations} -verbose 1}}")
+line(f"  {STAGE} stage, at most {iterations} iterations")
+violations = route_lines(open(log).read())
+line(f"  detailed route: {violations} violations after the last iteration, "
+     f"{(time.time() - route_start) / 60:.1f} min")
+if violations:
+    markers = [[int(round(float(v) * 1000)) for v in box] for box in re.findall(
+        r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(drc).read())]
     if not markers:
         sys.exit(f"cannot read the violations in {drc}")
-    blocking = set()
-    for net in block.getNets():
-        if not net.isSpecial() or not movable(net):
-            continue
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                if any(sbox.xMin() < m[2] + CLEAR_MARGIN and m[0] - CLEAR_MARGIN < sbox.xMax()
-                       and sbox.yMin() < m[3] + CLEAR_MARGIN and m[1] - CLEAR_MARGIN < sbox.yMax()
-                       for m in markers):
-                    blocking.add(net.getName())
-                    break
-            if net.getName() in blocking:
-                break
-    if not blocking or number == len(rounds):
-        near_violations(markers)
-        sys.exit(f"the ECO's nets left {violations} routing violations")
-    design.evalTclString("global_route -start_incremental")
-    for name in sorted(blocking):
-        net = block.findNet(name)
-        for swire in net.getSWires():
-            odb.dbSWire.destroy(swire)
-        net.clearSpecial()
-        cleared.append(name)
-        reroute.append(name)
-        line(f"  blocks   {name}")
-    design.evalTclString("global_route -end_incremental")
+    near_violations(markers)
+    if STAGE == "neighbour":
+        sys.exit(f"the neighbour stage left {violations} routing violations")
+    line("  the neighbour stage must remove them")
+
+# The neighbour stage copies every net whose wire the router changed.
+if STAGE == "neighbour":
+    routed_nets = set(reroute)
+    moved = [name for name, before in given.items()
+             if block.findNet(name).getWire() is None or signature(block.findNet(name).getWire()) != before]
+    for name in moved:
+        if name not in routed_nets:
+            line(f"  moved    {name}")
+    line(f"  the router changed the wires of {sum(name in routed_nets for name in moved)} of the "
+         f"{len(routed_nets)} routed nets and of {sum(name not in routed_nets for name in moved)} "
+         f"of the {len(given) - len(routed_nets)} held neighbours")
+    reroute = moved
+    cleared = list(moved)
 
 # ------------------------------------------------------------------------------
 # Wiring into the patched database
@@ -410,4 +482,8 @@ if unrouted:
     sys.exit(f"nets left without wires: {' '.join(unrouted)}")
 
 odb.write_db(target_db, env["OUT_DB"])
+if STAGE == "route":
+    odb.write_def(target, env["OUT_DEF"])
+    with open(env["ECO_ROUTED"], "w") as stream:
+        stream.write("\n".join(reroute) + "\n")
 line(f"  {len(reroute)} nets copied into the patched database, {(time.time() - start) / 60:.1f} min in all")
