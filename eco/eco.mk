@@ -117,12 +117,13 @@ $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
 # The routed nets and their held neighbours, as regular wires in a second
 # session, so that the router judges every rule between them
 ECO_NEIGHBOUR = 60
+ECO_PIN_AREA  = 3
 
-$(eval $(call eco_inputs,7_3_neighbour,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER DRT_END_ITER ECO_NEIGHBOUR,\
+$(eval $(call eco_inputs,7_3_neighbour,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER DRT_END_ITER ECO_NEIGHBOUR ECO_PIN_AREA,\
   $(SCRIPTS)/eco_route.py $(ECO_FLOW)/7_2_route.odb))
 $(ECO_FLOW)/7_3_neighbour.odb: $(ECO_FLOW)/7_3_neighbour.inputs
 	ECO_STAGE=neighbour IN_DEF=$(ECO_FLOW)/7_2_route.def IN_DB=$(ECO_FLOW)/7_2_route.odb OUT_DB=$@.tmp \
-	  ECO_NETS=$(ECO_FLOW)/routed.txt ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) \
+	  ECO_NETS=$(ECO_FLOW)/routed.txt ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) ECO_PIN_AREA=$(ECO_PIN_AREA) \
 	  $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
 	  2>&1 | tee $(ECO_LOGS)/neighbour.log > /dev/null
 	mv $@.tmp $@

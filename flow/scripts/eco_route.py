@@ -219,6 +219,48 @@ def signature(wire):
              if kind == "box" else tuple(where)) for kind, item, where in wire_shapes(wire)]
 
 
+# A regular net needs an access point at each of its pins, and far from the
+# patch the held wires over a cell can leave a pin none: the first neighbour
+# run stopped with DRT-1231 at a scan enable pin in the FFT. Only nets whose
+# pins all lie within ECO_PIN_AREA um of a routed shape are given back.
+PIN_AREA = int(float(env.get("ECO_PIN_AREA", "3")) * 1000)
+AREA_BIN = 1000
+area = set()
+
+
+def mark_area(x1, y1, x2, y2):
+    for bx in range((x1 - PIN_AREA) // AREA_BIN, (x2 + PIN_AREA) // AREA_BIN + 1):
+        for by in range((y1 - PIN_AREA) // AREA_BIN, (y2 + PIN_AREA) // AREA_BIN + 1):
+            area.add((bx, by))
+
+
+# A pin drawn on M2 (the scan flops' D, SI and SE) lies under the M2 and M3
+# wires of the held nets, which can leave it no access point: the second
+# neighbour run stopped with DRT-1231 at such an SE pin of a net whose pins
+# all lay near the patch. Nets with such a pin stay held.
+m1_only = {}
+
+
+def on_m1(mterm):
+    key = (mterm.getMaster().getName(), mterm.getName())
+    if key not in m1_only:
+        m1_only[key] = all(box.getTechLayer().getName() == "M1"
+                           for mpin in mterm.getMPins() for box in mpin.getGeometry())
+    return m1_only[key]
+
+
+def pins_local(net):
+    if len(net.getBTerms()):
+        return False
+    for iterm in net.getITerms():
+        if not on_m1(iterm.getMTerm()):
+            return False
+        box = iterm.getInst().getBBox()
+        if ((box.xMin() + box.xMax()) // 2 // AREA_BIN, (box.yMin() + box.yMax()) // 2 // AREA_BIN) not in area:
+            return False
+    return True
+
+
 # In the neighbour stage, the nets that the route stage routed are regular,
 # and their shapes are filed for the search of neighbours.
 if STAGE == "neighbour":
@@ -226,6 +268,7 @@ if STAGE == "neighbour":
         for kind, item, where in wire_shapes(block.findNet(name).getWire()):
             if kind == "box":
                 file_box(item.getName(), where.xMin(), where.yMin(), where.xMax(), where.yMax())
+                mark_area(where.xMin(), where.yMin(), where.xMax(), where.yMax())
             else:
                 for layer in via_layers(item):
                     file_box(layer, where[0] - VIA_HALF, where[1] - VIA_HALF,
@@ -248,7 +291,8 @@ for net in block.getNets():
         odb.dbWire.destroy(wire)
         cleared.append(net.getName())
         continue
-    if STAGE == "neighbour" and net.getNonDefaultRule() is None and shapes_near(shapes):
+    if STAGE == "neighbour" and net.getNonDefaultRule() is None and pins_local(net) \
+            and shapes_near(shapes):
         given[net.getName()] = signature(wire)
         continue
     swire = odb.dbSWire.create(net, "ROUTED")
