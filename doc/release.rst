@@ -23,18 +23,29 @@ are the patches in ``eco/``, and ``make eco`` brings the changed logic
 into r08's final database. The ECO has its own sign-off configuration,
 ``signoff/titlis_iqc_eco.toml``, with the same limits, a [frozen] table
 that keeps ports, pins, pin order, outline, clock tree and placement, and
-two goals on the size of the change. They are derived from the patch. 66
-register inputs change: the 64 counter bits, each of which takes a 16-bit
-subtraction of the returned word and an increment, the accumulator gate's
-enable, and bit 0 of the read word. Their cones take 729 gates, and the
-goal allows 800 cells added. The routed nets are the 986 of the patch and
-the wires that pass over new gates on M1 and M2 (572 in run r11), and the
-goal allows 1,700.
+two goals on the size of the change, derived from the patch before it is
+routed. 66 register inputs change: the 64 counter bits, each of which
+chooses between its increment and the 0-or-1 count that a clear leaves,
+the accumulator gate's enable, and bit 0 of the read word. Their cones
+take 291 gates, and the goal allows 320 cells added, a tenth more for the
+buffers of the apply step's repair. The routed nets are the 514 whose pins
+the patch changes and the 261 whose wires pass over new gates on M1 and
+M2 (run r12), and the goal allows 970 rerouted, a quarter more for held
+neighbours that the router moves.
 
-Release 1.2 is not yet made. Run r11 placed the patch on r08's database,
-but its routing in place has not yet ended with no violation
-(``runs/r11_eco.rst``), so neither its sign-off nor the own checks on its
-database have run. The bench, coverage and mutants of the ECO's
+The clear's first RTL subtracted the returned word from each counter, and
+its timing missed by 876 ps at SS (run r12, build a). The clear now takes
+the 0-or-1 count from bit 0, which rests on two facts of the design that
+the TITLIS-IQC design review, section 3, states.
+
+Release 1.2 is not yet made. Its patch is placed and repaired on r08's
+database, and its nets are routed with the rest held, but the routed
+result does not yet pass sign-off's routing rules: the router does not
+judge corner spacing against held wires, and the second session that
+judges the routed nets with their neighbours as regular wires was stopped
+as not converging, between 10 and 29 violations from iteration 4 to 50
+(run r12, build c). Neither its sign-off nor the own checks
+on its database have passed. The bench, coverage and mutants of the ECO's
 configuration pass on the patched RTL.
 
 2 Release 1.1

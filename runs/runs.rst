@@ -31,6 +31,9 @@ r10    b46ab6d     4      GDS        +28.3     0         +7.2      0      76,444
                                                                                         sign-off and own checks pass
 r11    see record  4      detailed   n/a       n/a       n/a       0      n/a           release 1.2 ECO on r08,
                           route                                                         1 router violation left
+r12    see record  4      GDS        −876.3    −30,290   +9.7      0      76,964        release 1.2 ECO, build a:
+                                                                                        sign-off fails; later
+                                                                                        builds stop at routing
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 
 The r03 slack figures are sign-off's, with extracted parasitics, over both
@@ -58,4 +61,7 @@ compares every later run with it. ``r05_east_pins.rst`` and ``r08_east_pins.rst`
 The r10 figures are sign-off's, as for r08. Run r11 is the ECO of release
 1.2 on r08's final database, made in the working repository while its
 scripts were written (commits 4d274ad to 2350605); its record gives the
-router's violation counts of each attempt.
+router's violation counts of each attempt. The r12 figures are sign-off's for run r12's first
+build of the ECO (commit 9ad06f9), whose placed cells are r08's with 729
+gates added and 209 swept; its record gives the later builds, which stop
+at routing.
