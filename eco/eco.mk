@@ -115,17 +115,36 @@ $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
 	mv $@.tmp $@
 
 # The routed nets and their held neighbours, as regular wires in a second
-# session, so that the router judges every rule between them
+# session, so that the router judges every rule between them. Each held net
+# that a violation names, in the route stage's report or in an earlier
+# session's (the router's, or the stage's own corner spacing check), is
+# given back in the next session, for at most ECO_SESSIONS sessions of at
+# most ECO_ITER iterations each.
 ECO_NEIGHBOUR = 60
 ECO_PIN_AREA  = 3
+ECO_SESSIONS  = 5
+ECO_ITER      = 12
 
-$(eval $(call eco_inputs,7_3_neighbour,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER DRT_END_ITER ECO_NEIGHBOUR ECO_PIN_AREA,\
+$(eval $(call eco_inputs,7_3_neighbour,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER ECO_NEIGHBOUR ECO_PIN_AREA ECO_SESSIONS ECO_ITER,\
   $(SCRIPTS)/eco_route.py $(ECO_FLOW)/7_2_route.odb))
 $(ECO_FLOW)/7_3_neighbour.odb: $(ECO_FLOW)/7_3_neighbour.inputs
-	ECO_STAGE=neighbour IN_DEF=$(ECO_FLOW)/7_2_route.def IN_DB=$(ECO_FLOW)/7_2_route.odb OUT_DB=$@.tmp \
-	  ECO_NETS=$(ECO_FLOW)/routed.txt ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) ECO_PIN_AREA=$(ECO_PIN_AREA) \
-	  $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
-	  2>&1 | tee $(ECO_LOGS)/neighbour.log > /dev/null
+	rm -f $(ECO_REPORTS)/drc_neighbour*.rpt $(ECO_REPORTS)/corner_neighbour*.rpt $@.tmp
+	give="$$(ls $(ECO_REPORTS)/drc_route.rpt 2>/dev/null)"; \
+	for session in $$(seq 1 $(ECO_SESSIONS)); do \
+	  ECO_STAGE=neighbour ECO_SESSION=$$session ECO_GIVE_FROM="$$give" ECO_ITER=$(ECO_ITER) \
+	    IN_DEF=$(ECO_FLOW)/7_2_route.def IN_DB=$(ECO_FLOW)/7_2_route.odb OUT_DB=$@.tmp \
+	    ECO_NETS=$(ECO_FLOW)/routed.txt ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) ECO_PIN_AREA=$(ECO_PIN_AREA) \
+	    $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
+	    2>&1 | tee $(ECO_LOGS)/neighbour$$session.log > /dev/null && break; \
+	  test -f $(ECO_REPORTS)/drc_neighbour$$session.rpt || exit 1; \
+	  give="$$give $(ECO_REPORTS)/drc_neighbour$$session.rpt"; \
+	  if test -f $(ECO_REPORTS)/corner_neighbour$$session.rpt; then \
+	    give="$$give $(ECO_REPORTS)/corner_neighbour$$session.rpt"; \
+	  elif ! test -s $(ECO_REPORTS)/drc_neighbour$$session.rpt; then \
+	    exit 1; \
+	  fi; \
+	done
+	test -f $@.tmp
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
@@ -137,28 +156,48 @@ $(ECO_FLOW)/7_3_neighbour.odb: $(ECO_FLOW)/7_3_neighbour.inputs
 .PHONY: eco_timing
 eco_timing: $(ECO_REPORTS)/eco.txt
 
-$(ECO_REPORTS)/eco.txt: $(ECO_FLOW)/7_3_neighbour.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl
+$(ECO_REPORTS)/eco.txt: $(ECO_FLOW)/7_4_vt.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl
 	rm -f $@
 	for view in $(ECO_VIEWS); do \
 	  ECO_VIEW=$$view ECO_EDITS= ECO_ROUTE=0 REPORT_DIR=$(ECO_REPORTS) FLOW_DIR=$(ECO_FLOW) \
-	    IN_DB=$(ECO_FLOW)/7_3_neighbour.odb OUT_DB=$(ECO_FLOW)/timing_$$view.odb \
+	    IN_DB=$(ECO_FLOW)/7_4_vt.odb OUT_DB=$(ECO_FLOW)/timing_$$view.odb \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(ECO_LOGS)/timing_$$view.log > /dev/null || exit 1; \
 	done
 	rm -f $(ECO_FLOW)/timing_*.odb $(ECO_FLOW)/eco_*.spef
 	@cat $@
 
-$(eval $(call eco_inputs,7_4_fill,FILL_CELLS,$(SCRIPTS)/fill.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_3_neighbour.odb))
-$(ECO_FLOW)/7_4_fill.odb: $(ECO_FLOW)/7_4_fill.inputs
-	IN_DB=$(ECO_FLOW)/7_3_neighbour.odb OUT_DB=$@.tmp REPORT_DIR=$(ECO_REPORTS) \
+# Setup that the routed patch misses is repaired by swapping new gates to SL,
+# which keeps every wire, in each of sign-off's views in turn.
+ECO_VT_MARGIN = $(SETUP_MARGIN)
+
+$(eval $(call eco_inputs,7_4_vt,ECO_VIEWS ECO_VT_MARGIN SYNTH_DONT_USE,\
+  $(SCRIPTS)/eco_vt.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl $(LOAD) \
+  $(ECO_FLOW)/7_3_neighbour.odb))
+$(ECO_FLOW)/7_4_vt.odb: $(ECO_FLOW)/7_4_vt.inputs
+	rm -f $(ECO_REPORTS)/vt.txt
+	db=$(ECO_FLOW)/7_3_neighbour.odb; \
+	for view in $(ECO_VIEWS); do \
+	  ECO_VIEW=$$view ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_REPORT=$(ECO_REPORTS)/vt.txt FLOW_DIR=$(ECO_FLOW) \
+	    IN_DB=$$db OUT_DB=$(ECO_FLOW)/vt_$$view.odb \
+	    $(OPENROAD) $(SCRIPTS)/eco_vt.tcl 2>&1 | tee $(ECO_LOGS)/vt_$$view.log > /dev/null || exit 1; \
+	  db=$(ECO_FLOW)/vt_$$view.odb; \
+	done; \
+	mv $$db $@
+	rm -f $(ECO_FLOW)/vt_*.odb $(ECO_FLOW)/eco_*.spef
+	@cat $(ECO_REPORTS)/vt.txt
+
+$(eval $(call eco_inputs,7_5_fill,FILL_CELLS,$(SCRIPTS)/fill.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_4_vt.odb))
+$(ECO_FLOW)/7_5_fill.odb: $(ECO_FLOW)/7_5_fill.inputs
+	IN_DB=$(ECO_FLOW)/7_4_vt.odb OUT_DB=$@.tmp REPORT_DIR=$(ECO_REPORTS) \
 	  $(OPENROAD) $(SCRIPTS)/fill.tcl 2>&1 | tee $(ECO_LOGS)/fill.log > /dev/null
 	mv $@.tmp $@
 
 ECO_FINAL_ENV = FINAL_DEF=$(ECO_FLOW)/6_final.def FINAL_NETLIST=$(ECO_FLOW)/6_final.v \
                 FINAL_SPEF=$(ECO_FLOW)/6_final.spef REPORT_DIR=$(ECO_REPORTS)
 
-$(eval $(call eco_inputs,6_final,,$(SCRIPTS)/final.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_4_fill.odb))
+$(eval $(call eco_inputs,6_final,,$(SCRIPTS)/final.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_5_fill.odb))
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.inputs
-	$(ECO_FINAL_ENV) IN_DB=$(ECO_FLOW)/7_4_fill.odb OUT_DB=$@.tmp \
+	$(ECO_FINAL_ENV) IN_DB=$(ECO_FLOW)/7_5_fill.odb OUT_DB=$@.tmp \
 	  $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log > /dev/null
 	mv $@.tmp $@
 

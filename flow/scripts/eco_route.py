@@ -261,6 +261,22 @@ def pins_local(net):
     return True
 
 
+# A held net that a violation names, in the route stage's report or in an
+# earlier neighbour session's, is given back whatever its pins: in run r12
+# the last violations of the neighbour stage lay between a routed net and a
+# held net whose other pin is a scan flop's SI on M2, left held by the rule
+# above, which the router could only route around and never cleared.
+# ECO_GIVE_FROM names those reports; ECO_SESSION numbers the session.
+SESSION = env.get("ECO_SESSION", "")
+named = set()
+for path in env.get("ECO_GIVE_FROM", "").split():
+    text = open(path).read()
+    sources = re.findall(r"srcs:(.*)", text)
+    if text.strip() and not sources:
+        sys.exit(f"cannot read the violations' nets in {path}")
+    for row in sources:
+        named.update(re.findall(r"net:(\S+)", row))
+
 # In the neighbour stage, the nets that the route stage routed are regular,
 # and their shapes are filed for the search of neighbours.
 if STAGE == "neighbour":
@@ -278,6 +294,7 @@ elif STAGE != "route":
 
 cleared = []
 given = {}
+held_shapes = []
 held = 0
 boxes = 0
 for net in block.getNets():
@@ -291,10 +308,12 @@ for net in block.getNets():
         odb.dbWire.destroy(wire)
         cleared.append(net.getName())
         continue
-    if STAGE == "neighbour" and net.getNonDefaultRule() is None and pins_local(net) \
-            and shapes_near(shapes):
+    if STAGE == "neighbour" and net.getNonDefaultRule() is None \
+            and (net.getName() in named or (pins_local(net) and shapes_near(shapes))):
         given[net.getName()] = signature(wire)
         continue
+    if STAGE == "neighbour":
+        held_shapes.append((net.getName(), shapes))
     swire = odb.dbSWire.create(net, "ROUTED")
     for kind, item, where in merged(shapes):
         if kind == "box":
@@ -312,8 +331,9 @@ if STAGE == "route":
         line(f"  crosses  {name}")
     reroute += cleared
 else:
-    line(f"held as special: {held} nets, {boxes} shapes; regular: the {len(reroute)} routed nets and "
-         f"{len(given)} held nets within {NEIGHBOUR} nm of their shapes")
+    line(f"session {SESSION or 1}: held as special: {held} nets, {boxes} shapes; regular: the "
+         f"{len(reroute)} routed nets and {len(given)} held nets within {NEIGHBOUR} nm of their shapes "
+         f"or named by a violation ({len(named & set(given))} of the {len(named)} nets named)")
     for name in reroute:
         given[name] = signature(block.findNet(name).getWire())
 
@@ -335,7 +355,7 @@ if STAGE == "neighbour":
         wire = block.findNet(name).getWire()
         wire.detach()
         detached[name] = wire
-design.evalTclString(f"global_route -congestion_report_file {env['ECO_REPORTS']}/congestion_{STAGE}.rpt")
+design.evalTclString(f"global_route -congestion_report_file {env['ECO_REPORTS']}/congestion_{STAGE}{SESSION}.rpt")
 for name, wire in detached.items():
     wire.attach(block.findNet(name))
 
@@ -361,14 +381,14 @@ def route_lines(text):
     return int(violations[-1])
 
 
-drc = f"{env['ECO_REPORTS']}/drc_{env.get('ECO_STAGE', 'route')}.rpt"
+drc = f"{env['ECO_REPORTS']}/drc_{STAGE}{SESSION}.rpt"
 NEAR = 300
 
 
 # Every shape and pin within NEAR of a violation the router left, as the
 # smallest case of the fault for the report
 def near_violations(markers):
-    out = open(f"{env['ECO_REPORTS']}/near_violations_{STAGE}.txt", "w")
+    out = open(f"{env['ECO_REPORTS']}/near_violations_{STAGE}{SESSION}.txt", "w")
 
     def close(x1, y1, x2, y2):
         return any(x1 < m[2] + NEAR and m[0] - NEAR < x2 and y1 < m[3] + NEAR and m[1] - NEAR < y2
@@ -414,15 +434,21 @@ def near_violations(markers):
         if rows:
             out.write(f"net {net.getName()}\n" + "\n".join(rows) + "\n")
     out.close()
-    line(f"  shapes within {NEAR} nm of the violations: {env['ECO_REPORTS']}/near_violations_{STAGE}.txt")
+    line(f"  shapes within {NEAR} nm of the violations: {env['ECO_REPORTS']}/near_violations_{STAGE}{SESSION}.txt")
 
 # The route stage stops after 10 iterations, since the violations that it
-# leaves against held wires are the neighbour stage's to remove.
-iterations = env["DRT_END_ITER"] if STAGE == "neighbour" else env.get("ECO_FIRST_ITER", "10")
-log = f"{env['ECO_REPORTS']}/drt_{STAGE}.log"
+# leaves against held wires are the neighbour stage's to remove. A neighbour
+# session stops after ECO_ITER: in run r12 one went from 756 violations to
+# 10 in four iterations and kept 10 to iteration 63, each of which lay
+# against a net that the session held.
+iterations = env["ECO_ITER"] if STAGE == "neighbour" else env.get("ECO_FIRST_ITER", "10")
+log = f"{env['ECO_REPORTS']}/drt_{STAGE}{SESSION}.log"
+# The router writes its report only at its end; ECO_DRC_STEP writes one
+# every so many iterations, to read where a run that does not converge stalls.
+step = f"-drc_report_iter_step {env['ECO_DRC_STEP']} " if env.get("ECO_DRC_STEP") else ""
 route_start = time.time()
 design.evalTclString(
-    f"tee -file {log} {{detailed_route -output_drc {drc} "
+    f"tee -file {log} {{detailed_route -output_drc {drc} {step}"
     f"-droute_end_iter {iterations} -verbose 1}}")
 line(f"  {STAGE} stage, at most {iterations} iterations")
 violations = route_lines(open(log).read())
@@ -438,6 +464,78 @@ if violations:
         sys.exit(f"the neighbour stage left {violations} routing violations")
     line("  the neighbour stage must remove them")
 
+# The router does not judge corner spacing between its wires and special
+# wires (run r13's first build: 134 corner spacing violations at sign-off
+# on M2 to M4, each between a net that the neighbour stage changed and a
+# net that it held). Each changed net's convex corners are therefore checked
+# against the held nets' convex corners on the same layer: two corners that
+# face each other, with the shapes' projections at most touching, closer
+# than CORNER nm (the kit's CORNERSPACING on M2 and above) are written as a
+# violation that names both nets, so that the next session gives the held
+# one back. A corner is convex where none of the three points beside it,
+# outward and along its two edges, lies in the net's shapes on that layer.
+# Shapes whose projections touch count only across a horizontal line: on
+# run r13's first build, sign-off flagged 31 of the 76 pairs that touch so
+# and none of the 234 that touch across a vertical line, and this check
+# then named 132 of sign-off's 133 pairs (and 45 that it did not flag).
+CORNER = 20
+via_metal = {}
+
+
+def metal_boxes(shapes):
+    for kind, item, where in shapes:
+        if kind == "box":
+            if item.getName().startswith("M"):
+                yield item.getName(), (where.xMin(), where.yMin(), where.xMax(), where.yMax())
+            continue
+        if item.getName() not in via_metal:
+            via_metal[item.getName()] = [
+                (box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                for box in item.getBoxes()
+                if box.getTechLayer() is not None and box.getTechLayer().getName().startswith("M")]
+        for layer, x1, y1, x2, y2 in via_metal[item.getName()]:
+            yield layer, (where[0] + x1, where[1] + y1, where[0] + x2, where[1] + y2)
+
+
+def convex_corners(shapes):
+    by_layer = {}
+    for layer, box in metal_boxes(shapes):
+        by_layer.setdefault(layer, []).append(box)
+    for layer, boxes in by_layer.items():
+        def covered(x, y):
+            return any(b[0] < x < b[2] and b[1] < y < b[3] for b in boxes)
+        for b in boxes:
+            for x, y, sx, sy in ((b[0], b[1], -1, -1), (b[2], b[1], 1, -1),
+                                 (b[0], b[3], -1, 1), (b[2], b[3], 1, 1)):
+                if not (covered(x + sx * 0.5, y + sy * 0.5) or covered(x + sx * 0.5, y - sy * 0.5)
+                        or covered(x - sx * 0.5, y + sy * 0.5)):
+                    yield layer, (x, y, sx, sy)
+
+
+def corner_check(changed):
+    bins = {}
+    for name in changed:
+        for layer, c in convex_corners(wire_shapes(block.findNet(name).getWire())):
+            bins.setdefault((layer, c[0] // BIN, c[1] // BIN), []).append((c, name))
+    found = {}
+    for held_name, shapes in held_shapes:
+        for layer, c in convex_corners(shapes):
+            for bx in range((c[0] - CORNER) // BIN, (c[0] + CORNER) // BIN + 1):
+                for by in range((c[1] - CORNER) // BIN, (c[1] + CORNER) // BIN + 1):
+                    for o, name in bins.get((layer, bx, by), ()):
+                        dx = o[0] - c[0]
+                        dy = o[1] - c[1]
+                        if dx and dx * c[2] >= 0 and dy * c[3] >= 0 and dx * o[2] <= 0 \
+                                and dy * o[3] <= 0 and dx * dx + dy * dy < CORNER * CORNER:
+                            found[(layer, name, held_name)] = ((c[0] + o[0]) / 2000, (c[1] + o[1]) / 2000)
+    with open(f"{env['ECO_REPORTS']}/corner_{STAGE}{SESSION}.rpt", "w") as out:
+        for (layer, name, held_name), (x, y) in sorted(found.items()):
+            out.write(f"violation type: Corner Spacing (changed net against held net)\n"
+                      f"\tsrcs: net:{name} net:{held_name}\n"
+                      f"\tbbox = ({x:.4f}, {y:.4f}) - ({x:.4f}, {y:.4f}) on Layer {layer}\n")
+    return len(found)
+
+
 # The neighbour stage copies every net whose wire the router changed.
 if STAGE == "neighbour":
     routed_nets = set(reroute)
@@ -449,6 +547,11 @@ if STAGE == "neighbour":
     line(f"  the router changed the wires of {sum(name in routed_nets for name in moved)} of the "
          f"{len(routed_nets)} routed nets and of {sum(name not in routed_nets for name in moved)} "
          f"of the {len(given) - len(routed_nets)} held neighbours")
+    corners = corner_check(sorted(routed_nets | set(moved)))
+    line(f"  corner spacing under {CORNER} nm between a changed and a held net: {corners} "
+         f"(corner_{STAGE}{SESSION}.rpt)")
+    if corners:
+        sys.exit(f"the neighbour stage left {corners} corner spacing violations against held nets")
     reroute = moved
     cleared = list(moved)
 
