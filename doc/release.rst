@@ -39,14 +39,24 @@ the 0-or-1 count from bit 0, which rests on two facts of the design that
 the TITLIS-IQC design review, section 3, states.
 
 Release 1.2 is not yet made. Its patch is placed and repaired on r08's
-database, and its nets are routed with the rest held, but the routed
-result does not yet pass sign-off's routing rules: the router does not
-judge corner spacing against held wires, and the second session that
-judges the routed nets with their neighbours as regular wires was stopped
-as not converging, between 10 and 29 violations from iteration 4 to 50
-(run r12, build c). Neither its sign-off nor the own checks
-on its database have passed. The bench, coverage and mutants of the ECO's
-configuration pass on the patched RTL.
+database, and its nets are routed with the rest held, but no routed result
+yet passes sign-off. In run r13's first build, whose neighbour stage gives
+back in each session the held nets that violations name, the router ended
+with no violation and sign-off failed on 134 corner spacing violations
+between changed and held nets, one setup path (−43.8 ps at SS, on the
+max-delay path from the register port's address into a counter bit) and
+the goal nets_rerouted (1,327). The goal was derived from the 775 routed
+nets alone, but sign-off also counts the 208 nets that the sweep removes,
+and the neighbour sessions move about 350 held nets; the goal stays as
+derived and is missed. The sessions now check corner spacing against held
+nets, which named 132 of sign-off's 133 pairs on that build, and a new
+stage swaps new gates on failing paths to SL, keeping every wire, which
+took that build's setup to +11.6 ps. With both, seven sessions ended with
+no router violation but with one to eleven corner pairs at a new place
+each time, and the run was stopped before a GDS (TITLIS-IQC runs, run
+r13). Neither the ECO's sign-off nor the own checks on its database have
+passed. The bench, coverage and mutants of the ECO's configuration pass
+on the patched RTL.
 
 2 Release 1.1
 =============

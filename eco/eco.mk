@@ -119,10 +119,12 @@ $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
 # that a violation names, in the route stage's report or in an earlier
 # session's (the router's, or the stage's own corner spacing check), is
 # given back in the next session, for at most ECO_SESSIONS sessions of at
-# most ECO_ITER iterations each.
+# most ECO_ITER iterations each. In run r13 seven sessions did not
+# converge: the router ended with no violation in the fourth to seventh,
+# and each of them left one to eleven corner spacing pairs at a new place.
 ECO_NEIGHBOUR = 60
 ECO_PIN_AREA  = 3
-ECO_SESSIONS  = 5
+ECO_SESSIONS  = 8
 ECO_ITER      = 12
 
 $(eval $(call eco_inputs,7_3_neighbour,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER ECO_NEIGHBOUR ECO_PIN_AREA ECO_SESSIONS ECO_ITER,\

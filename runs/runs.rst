@@ -34,6 +34,9 @@ r11    see record  4      detailed   n/a       n/a       n/a       0      n/a   
 r12    see record  4      GDS        −876.3    −30,290   +9.7      0      76,964        release 1.2 ECO, build a:
                                                                                         sign-off fails; later
                                                                                         builds stop at routing
+r13    see record  4      GDS        −43.8     −43.8     +9.6      0      76,533        release 1.2 ECO, build a:
+                                                                                        sign-off fails; build b
+                                                                                        stops at routing
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 
 The r03 slack figures are sign-off's, with extracted parasitics, over both
@@ -64,4 +67,7 @@ scripts were written (commits 4d274ad to 2350605); its record gives the
 router's violation counts of each attempt. The r12 figures are sign-off's for run r12's first
 build of the ECO (commit 9ad06f9), whose placed cells are r08's with 729
 gates added and 209 swept; its record gives the later builds, which stop
-at routing.
+at routing. The r13 figures are sign-off's for run r13's first build
+(the scripts of commit 2890a21 without its corner check and SL stage, on
+r12's patch and route stage), whose placed cells are r08's with 297 gates
+added and 208 swept; its record gives build b, which stops at routing.
