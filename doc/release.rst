@@ -51,7 +51,7 @@ and the neighbour sessions move about 350 held nets; the goal stays as
 derived and is missed. The sessions now check corner spacing against held
 nets, which named 132 of sign-off's 133 pairs on that build, and a new
 stage swaps new gates on failing paths to SL, keeping every wire, which
-took that build's setup to +11.6 ps. With both, seven sessions ended with
+took that build's setup to +11.6 ps. With both, eight sessions ended with
 no router violation but with one to eleven corner pairs at a new place
 each time, and the run was stopped before a GDS (TITLIS-IQC runs, run
 r13). Neither the ECO's sign-off nor the own checks on its database have

@@ -119,8 +119,8 @@ $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
 # that a violation names, in the route stage's report or in an earlier
 # session's (the router's, or the stage's own corner spacing check), is
 # given back in the next session, for at most ECO_SESSIONS sessions of at
-# most ECO_ITER iterations each. In run r13 seven sessions did not
-# converge: the router ended with no violation in the fourth to seventh,
+# most ECO_ITER iterations each. In run r13 eight sessions did not
+# converge: the router ended with no violation in the fourth to eighth,
 # and each of them left one to eleven corner spacing pairs at a new place.
 ECO_NEIGHBOUR = 60
 ECO_PIN_AREA  = 3

@@ -95,18 +95,21 @@ Session    Held nets given     Router violations   Router time   Neighbours     
 5          5,464 (234 of 297)  0                   14.4          379            2
 6          5,466 (236 of 299)  0                   15.7          383            1
 7          5,467 (237 of 300)  0                   16.6          385            1
+8          5,468 (238 of 301)  0                   17.6          387            1
 =========  ==================  ==================  ============  =============  ========
 
-Each session took 16 to 22 minutes in all, with the router's peak between
-13.4 and 14.9 GB, and its router went to 750 to 806 violations in its
+Each session took 16 to 23 minutes in all, with the router's peak between
+13.4 and 15.1 GB, and its router went to 750 to 806 violations in its
 first three iterations and to 29 or fewer in its fourth. The fifth and sixth
 sessions left pairs at one place on M2, where a routed net meets a new
 held neighbour in each session, and the seventh left one pair on M3 at
 another place (``net8170`` against ``u_tx_coef.shadow_taps[40]_reg_QN``
-at 83.835, 136.826 µm). The make stage allowed five sessions when the run
-began; the sixth and seventh were run outside make, with the arguments that the
-stage's loop passes, and ``ECO_SESSIONS`` is now 8. The run was stopped
-there, so build b has no routed database, GDS or sign-off.
+at 83.835, 136.826 µm). The eighth, with that held net given back, left one pair at the same place
+between it and the next held net (``taps[38]``). The make stage allowed
+five sessions when the run began; the sixth to eighth were run outside
+make, with the arguments that the stage's loop passes, and
+``ECO_SESSIONS`` is now 8. The run was stopped there, so build b has no
+routed database, GDS or sign-off.
 
 The new stage 7_4_vt times each of sign-off's four views with extracted
 parasitics and, while the worst setup slack is under the flow's 10 ps
@@ -164,7 +167,7 @@ at most 800, nets_rerouted at most 1,700).
 
 nets_rerouted misses its goal in build a, 1,327 against at most 970, and
 build b's sessions changed more neighbours (352 in build a's last session,
-385 in build b's seventh). The goal was derived from the 775 routed nets
+387 in build b's eighth). The goal was derived from the 775 routed nets
 with a quarter more for moved neighbours, but sign-off also counts the
 208 nets that the sweep removes (section 2), and the neighbour sessions
 move about half as many held nets as they route. The nets that the change
@@ -187,6 +190,6 @@ moved neighbours. The goal stays as derived; the miss is open.
   shapes that touch across a horizontal line and not across a vertical
   one because sign-off flagged them so there; the rule behind that
   difference was not found.
-- The seventh session's pair shows the sessions moving the fault rather
-  than ending it. The figure to reduce is the number of held neighbours
+- The seventh and eighth sessions' pairs show the sessions moving the
+  fault along a chain of held nets rather than ending it. The figure to reduce is the number of held neighbours
   that the router moves, which the nets_rerouted goal also needs.
