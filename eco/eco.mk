@@ -97,56 +97,58 @@ $(ECO_FLOW)/7_1_patch.odb: $(ECO_FLOW)/7_1_patch.inputs
 	  $(OPENROAD) $(SCRIPTS)/eco_apply.tcl 2>&1 | tee $(ECO_LOGS)/apply.log > /dev/null
 	mv $@.tmp $@
 
-# The changed nets are routed with every other wire held, except those that
-# cross a new gate on M1 or M2, where they would take its pins' access.
-# With all of them held, the router left 76 shorts on M2 after 12 iterations.
-ECO_PIN_LAYERS = M1 M2
+# The changed nets are routed with every other wire held. ECO_PIN_LAYERS
+# names layers on which held wires that cross a new gate are routed again
+# too: with M1 and M2 (runs r12, r13) that took 261 nets, which the goal
+# nets_rerouted cannot afford; the held nets that the router's violations
+# name are given back in the neighbour stage instead.
+ECO_PIN_LAYERS =
 
 ECO_ROUTE_ENV = ECO_REPORT=$(ECO_REPORTS)/route.txt ECO_REPORTS=$(ECO_REPORTS) ECO_PIN_LAYERS="$(ECO_PIN_LAYERS)"
 
 $(eval $(call eco_inputs,7_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER DRT_END_ITER ECO_PIN_LAYERS,\
-  $(SCRIPTS)/eco_route.py $(ECO_FLOW)/7_1_patch.odb))
+  $(SCRIPTS)/eco_route.py $(SCRIPTS)/eco_geometry.py $(ECO_FLOW)/7_1_patch.odb))
 $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
-	rm -f $(ECO_REPORTS)/route.txt
+	rm -f $(ECO_REPORTS)/route.txt $(ECO_REPORTS)/drc_route.rpt
 	ECO_STAGE=route IN_DEF=$(ECO_FLOW)/7_1_patch.def IN_DB=$(ECO_FLOW)/7_1_patch.odb OUT_DB=$@.tmp \
 	  OUT_DEF=$(ECO_FLOW)/7_2_route.def ECO_NETS=$(ECO_FLOW)/reroute.txt ECO_ROUTED=$(ECO_FLOW)/routed.txt \
 	  $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
 	  2>&1 | tee $(ECO_LOGS)/route.log > /dev/null
 	mv $@.tmp $@
 
-# The routed nets and their held neighbours, as regular wires in a second
-# session, so that the router judges every rule between them. Each held net
-# that a violation names, in the route stage's report or in an earlier
-# session's (the router's, or the stage's own corner spacing check), is
-# given back in the next session, for at most ECO_SESSIONS sessions of at
-# most ECO_ITER iterations each. In run r13 eight sessions did not
-# converge: the router ended with no violation in the fourth to eighth,
-# and each of them left one to eleven corner spacing pairs at a new place.
-ECO_NEIGHBOUR = 60
+# The routed nets and the held nets that violations name, as regular wires
+# in a further session, so that the router judges every rule between them.
+# Each held net that a violation names, in the route stage's report or in
+# an earlier session's (the router's, or a corner spacing pair that the
+# corner stage cannot end), is given back in the next session, for at most
+# ECO_SESSIONS sessions of at most ECO_ITER iterations each. With
+# ECO_NEIGHBOUR above 0, every held net within that many nm of a routed
+# net is given back as well (runs r12, r13: 5,300 nets, of which the router
+# moved 350 to 390).
+ECO_NEIGHBOUR = 0
 ECO_PIN_AREA  = 3
 ECO_SESSIONS  = 8
 ECO_ITER      = 12
 
 $(eval $(call eco_inputs,7_3_neighbour,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER ECO_NEIGHBOUR ECO_PIN_AREA ECO_SESSIONS ECO_ITER,\
-  $(SCRIPTS)/eco_route.py $(ECO_FLOW)/7_2_route.odb))
+  $(SCRIPTS)/eco_neighbour.sh $(SCRIPTS)/eco_route.py $(SCRIPTS)/eco_corner.py $(SCRIPTS)/eco_geometry.py \
+  $(ECO_FLOW)/7_2_route.odb $(ECO_START)))
 $(ECO_FLOW)/7_3_neighbour.odb: $(ECO_FLOW)/7_3_neighbour.inputs
-	rm -f $(ECO_REPORTS)/drc_neighbour*.rpt $(ECO_REPORTS)/corner_neighbour*.rpt $@.tmp
-	give="$$(ls $(ECO_REPORTS)/drc_route.rpt 2>/dev/null)"; \
-	for session in $$(seq 1 $(ECO_SESSIONS)); do \
-	  ECO_STAGE=neighbour ECO_SESSION=$$session ECO_GIVE_FROM="$$give" ECO_ITER=$(ECO_ITER) \
-	    IN_DEF=$(ECO_FLOW)/7_2_route.def IN_DB=$(ECO_FLOW)/7_2_route.odb OUT_DB=$@.tmp \
-	    ECO_NETS=$(ECO_FLOW)/routed.txt ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) ECO_PIN_AREA=$(ECO_PIN_AREA) \
-	    $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
-	    2>&1 | tee $(ECO_LOGS)/neighbour$$session.log > /dev/null && break; \
-	  test -f $(ECO_REPORTS)/drc_neighbour$$session.rpt || exit 1; \
-	  give="$$give $(ECO_REPORTS)/drc_neighbour$$session.rpt"; \
-	  if test -f $(ECO_REPORTS)/corner_neighbour$$session.rpt; then \
-	    give="$$give $(ECO_REPORTS)/corner_neighbour$$session.rpt"; \
-	  elif ! test -s $(ECO_REPORTS)/drc_neighbour$$session.rpt; then \
-	    exit 1; \
-	  fi; \
-	done
-	test -f $@.tmp
+	IN_DEF=$(ECO_FLOW)/7_2_route.def IN_DB=$(ECO_FLOW)/7_2_route.odb ECO_NETS=$(ECO_FLOW)/routed.txt \
+	  ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) ECO_PIN_AREA=$(ECO_PIN_AREA) ECO_START=$(ECO_START) SCRIPTS=$(SCRIPTS) \
+	  ECO_LOGS=$(ECO_LOGS) NUM_CORES=$(NUM_CORES) $(ECO_ROUTE_ENV) \
+	  $(SCRIPTS)/eco_neighbour.sh $@ $(ECO_SESSIONS) $(ECO_ITER)
+
+# Corner spacing pairs between a routed net and a held net, which the router
+# does not judge, ended by extending the routed net's line end along its
+# track (eco_corner.py). The stage fails on a pair that it cannot end.
+$(eval $(call eco_inputs,7_4_corner,,$(SCRIPTS)/eco_corner.py $(SCRIPTS)/eco_geometry.py \
+  $(ECO_FLOW)/7_3_neighbour.odb $(ECO_START)))
+$(ECO_FLOW)/7_4_corner.odb: $(ECO_FLOW)/7_4_corner.inputs
+	rm -f $(ECO_REPORTS)/corner.txt
+	START_DB=$(ECO_START) IN_DB=$(ECO_FLOW)/7_3_neighbour.odb OUT_DB=$@.tmp \
+	  ECO_REPORT=$(ECO_REPORTS)/corner.txt ECO_CORNER_LIST=$(ECO_REPORTS)/corner_pairs.txt \
+	  openroad -python -exit -no_splash $(SCRIPTS)/eco_corner.py 2>&1 | tee $(ECO_LOGS)/corner.log > /dev/null
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
@@ -158,11 +160,11 @@ $(ECO_FLOW)/7_3_neighbour.odb: $(ECO_FLOW)/7_3_neighbour.inputs
 .PHONY: eco_timing
 eco_timing: $(ECO_REPORTS)/eco.txt
 
-$(ECO_REPORTS)/eco.txt: $(ECO_FLOW)/7_4_vt.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl
+$(ECO_REPORTS)/eco.txt: $(ECO_FLOW)/7_5_vt.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl
 	rm -f $@
 	for view in $(ECO_VIEWS); do \
 	  ECO_VIEW=$$view ECO_EDITS= ECO_ROUTE=0 REPORT_DIR=$(ECO_REPORTS) FLOW_DIR=$(ECO_FLOW) \
-	    IN_DB=$(ECO_FLOW)/7_4_vt.odb OUT_DB=$(ECO_FLOW)/timing_$$view.odb \
+	    IN_DB=$(ECO_FLOW)/7_5_vt.odb OUT_DB=$(ECO_FLOW)/timing_$$view.odb \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(ECO_LOGS)/timing_$$view.log > /dev/null || exit 1; \
 	done
 	rm -f $(ECO_FLOW)/timing_*.odb $(ECO_FLOW)/eco_*.spef
@@ -172,12 +174,12 @@ $(ECO_REPORTS)/eco.txt: $(ECO_FLOW)/7_4_vt.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco
 # which keeps every wire, in each of sign-off's views in turn.
 ECO_VT_MARGIN = $(SETUP_MARGIN)
 
-$(eval $(call eco_inputs,7_4_vt,ECO_VIEWS ECO_VT_MARGIN SYNTH_DONT_USE,\
+$(eval $(call eco_inputs,7_5_vt,ECO_VIEWS ECO_VT_MARGIN SYNTH_DONT_USE,\
   $(SCRIPTS)/eco_vt.tcl $(SCRIPTS)/eco_views.tcl $(SCRIPTS)/eco_extract.tcl $(LOAD) \
-  $(ECO_FLOW)/7_3_neighbour.odb))
-$(ECO_FLOW)/7_4_vt.odb: $(ECO_FLOW)/7_4_vt.inputs
+  $(ECO_FLOW)/7_4_corner.odb))
+$(ECO_FLOW)/7_5_vt.odb: $(ECO_FLOW)/7_5_vt.inputs
 	rm -f $(ECO_REPORTS)/vt.txt
-	db=$(ECO_FLOW)/7_3_neighbour.odb; \
+	db=$(ECO_FLOW)/7_4_corner.odb; \
 	for view in $(ECO_VIEWS); do \
 	  ECO_VIEW=$$view ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_REPORT=$(ECO_REPORTS)/vt.txt FLOW_DIR=$(ECO_FLOW) \
 	    IN_DB=$$db OUT_DB=$(ECO_FLOW)/vt_$$view.odb \
@@ -188,18 +190,18 @@ $(ECO_FLOW)/7_4_vt.odb: $(ECO_FLOW)/7_4_vt.inputs
 	rm -f $(ECO_FLOW)/vt_*.odb $(ECO_FLOW)/eco_*.spef
 	@cat $(ECO_REPORTS)/vt.txt
 
-$(eval $(call eco_inputs,7_5_fill,FILL_CELLS,$(SCRIPTS)/fill.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_4_vt.odb))
-$(ECO_FLOW)/7_5_fill.odb: $(ECO_FLOW)/7_5_fill.inputs
-	IN_DB=$(ECO_FLOW)/7_4_vt.odb OUT_DB=$@.tmp REPORT_DIR=$(ECO_REPORTS) \
+$(eval $(call eco_inputs,7_6_fill,FILL_CELLS,$(SCRIPTS)/fill.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_5_vt.odb))
+$(ECO_FLOW)/7_6_fill.odb: $(ECO_FLOW)/7_6_fill.inputs
+	IN_DB=$(ECO_FLOW)/7_5_vt.odb OUT_DB=$@.tmp REPORT_DIR=$(ECO_REPORTS) \
 	  $(OPENROAD) $(SCRIPTS)/fill.tcl 2>&1 | tee $(ECO_LOGS)/fill.log > /dev/null
 	mv $@.tmp $@
 
 ECO_FINAL_ENV = FINAL_DEF=$(ECO_FLOW)/6_final.def FINAL_NETLIST=$(ECO_FLOW)/6_final.v \
                 FINAL_SPEF=$(ECO_FLOW)/6_final.spef REPORT_DIR=$(ECO_REPORTS)
 
-$(eval $(call eco_inputs,6_final,,$(SCRIPTS)/final.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_5_fill.odb))
+$(eval $(call eco_inputs,6_final,,$(SCRIPTS)/final.tcl $(SCRIPTS)/load.tcl $(ECO_FLOW)/7_6_fill.odb))
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.inputs
-	$(ECO_FINAL_ENV) IN_DB=$(ECO_FLOW)/7_5_fill.odb OUT_DB=$@.tmp \
+	$(ECO_FINAL_ENV) IN_DB=$(ECO_FLOW)/7_6_fill.odb OUT_DB=$@.tmp \
 	  $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log > /dev/null
 	mv $@.tmp $@
 
@@ -226,6 +228,19 @@ eco_picture: $(ECO_REPORTS)/eco.png
 $(ECO_REPORTS)/eco.png: $(ECO_FLOW)/6_final.odb $(SCRIPTS)/dump_instances.tcl $(SCRIPTS)/picture.py
 	IN_DB=$< BOXES=$(ECO_REPORTS)/boxes.txt $(OPENROAD) $(SCRIPTS)/dump_instances.tcl > $(ECO_LOGS)/dump_instances.log 2>&1
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(ECO_REPORTS)/boxes.txt $@
+
+# Release 1.2's hand-off views, made from the ECO's final database as the
+# release's are from its own (flow/views.mk), into views/release_1_2
+ECO_VIEWS_SOURCE ?= the ECO's 6_final.odb
+ECO_HANDOFF = VIEWS_IN=$(ECO_FLOW) VIEWS_OUT=views/release_1_2 VIEWS_WORK=$(ECO_DIR)/views \
+              VIEWS_SOURCE="$(ECO_VIEWS_SOURCE)"
+
+.PHONY: eco_views eco_views_check
+eco_views:
+	$(MAKE) views $(ECO_HANDOFF)
+
+eco_views_check:
+	$(MAKE) views_check $(ECO_HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Sign-off and own checks of the ECO

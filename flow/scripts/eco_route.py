@@ -10,15 +10,16 @@
 # is then copied into the patched database.
 #
 # ECO_STAGE=route routes the nets whose pins the patch changed, and those
-# whose wires cross a new gate. The router does not judge corner spacing
-# between its wires and special wires (run r12's first build: 364 corner
-# spacing violations on M2 to M4 at sign-off, each between a routed net and
-# a held one, after the router had reported none), and a held net's wires
-# cannot be freed within one session: the router keeps the first reading of
-# the design. ECO_STAGE=neighbour therefore starts a second session from the
-# routed database's DEF, in which the routed nets and every held net with a
-# shape within ECO_NEIGHBOUR nm of theirs on the same layer are regular
-# wires, judged in full and free to move, and must end with no violation.
+# whose wires cross a new gate on a layer in ECO_PIN_LAYERS (none by
+# default). A held net's wires cannot be freed within one session: the
+# router keeps the first reading of the design. ECO_STAGE=neighbour
+# therefore starts a further session from the routed database's DEF, in
+# which the routed nets, the held nets that a violation names, and, with
+# ECO_NEIGHBOUR above 0, every held net with a shape within ECO_NEIGHBOUR nm
+# of theirs on the same layer are regular wires, judged in full and free to
+# move, and must end with no violation. The router does not judge corner
+# spacing between its wires and special wires (runs r12 and r13); the
+# corner stage (eco_corner.py) ends those pairs afterwards.
 
 import os
 import re
@@ -27,6 +28,9 @@ import time
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_geometry import copy_wire, signature, wire_shapes  # noqa: E402
 
 env = os.environ
 start = time.time()
@@ -61,51 +65,6 @@ for name in reroute:
         sys.exit(f"net {name} to route is not in the DEF")
     if (net.getWire() is not None) != (env.get("ECO_STAGE", "route") == "neighbour"):
         sys.exit(f"net {name} to route has wires in the route stage or none in the neighbour stage")
-
-
-# A patch's offsets are the four data words from its opcode on, which the
-# decoder's getRect cannot return to Python.
-def patch(wire, decoder):
-    first = decoder.getJunctionId()
-    return [wire.getData(index) for index in range(first, first + 4)]
-
-
-# Shapes of a regular wire: each segment and via as the database draws it,
-# and patches relative to the point before them.
-def wire_shapes(wire):
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    shapes = []
-    layer = None
-    point = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            return shapes
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
-                      odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
-            layer = decoder.getLayer()
-            point = None
-        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            xy = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
-            if point is not None:
-                shape = odb.dbShape()
-                wire.getShape(decoder.getJunctionId(), shape)
-                shapes.append(("box", shape.getTechLayer(), shape.getBox()))
-            point = tuple(xy)
-        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            if opcode == odb.dbWireDecoder.TECH_VIA:
-                shapes.append(("tech_via", decoder.getTechVia(), point))
-                layer = decoder.getTechVia().getTopLayer() if layer == decoder.getTechVia().getBottomLayer() \
-                    else decoder.getTechVia().getBottomLayer()
-            else:
-                shapes.append(("via", decoder.getVia(), point))
-                layer = decoder.getVia().getTopLayer() if layer == decoder.getVia().getBottomLayer() \
-                    else decoder.getVia().getBottomLayer()
-        elif opcode == odb.dbWireDecoder.RECT:
-            dx1, dy1, dx2, dy2 = patch(wire, decoder)
-            x, y = point
-            shapes.append(("box", layer, odb.Rect(x + dx1, y + dy1, x + dx2, y + dy2)))
 
 
 # Wires that pass over a new gate on the layers in ECO_PIN_LAYERS can take
@@ -214,11 +173,6 @@ def shapes_near(shapes):
     return False
 
 
-def signature(wire):
-    return [(kind, item.getName(), (where.xMin(), where.yMin(), where.xMax(), where.yMax())
-             if kind == "box" else tuple(where)) for kind, item, where in wire_shapes(wire)]
-
-
 # A regular net needs an access point at each of its pins, and far from the
 # patch the held wires over a cell can leave a pin none: the first neighbour
 # run stopped with DRT-1231 at a scan enable pin in the FFT. Only nets whose
@@ -294,7 +248,6 @@ elif STAGE != "route":
 
 cleared = []
 given = {}
-held_shapes = []
 held = 0
 boxes = 0
 for net in block.getNets():
@@ -309,11 +262,9 @@ for net in block.getNets():
         cleared.append(net.getName())
         continue
     if STAGE == "neighbour" and net.getNonDefaultRule() is None \
-            and (net.getName() in named or (pins_local(net) and shapes_near(shapes))):
+            and (net.getName() in named or (NEIGHBOUR > 0 and pins_local(net) and shapes_near(shapes))):
         given[net.getName()] = signature(wire)
         continue
-    if STAGE == "neighbour":
-        held_shapes.append((net.getName(), shapes))
     swire = odb.dbSWire.create(net, "ROUTED")
     for kind, item, where in merged(shapes):
         if kind == "box":
@@ -464,78 +415,6 @@ if violations:
         sys.exit(f"the neighbour stage left {violations} routing violations")
     line("  the neighbour stage must remove them")
 
-# The router does not judge corner spacing between its wires and special
-# wires (run r13's first build: 134 corner spacing violations at sign-off
-# on M2 to M4, each between a net that the neighbour stage changed and a
-# net that it held). Each changed net's convex corners are therefore checked
-# against the held nets' convex corners on the same layer: two corners that
-# face each other, with the shapes' projections at most touching, closer
-# than CORNER nm (the kit's CORNERSPACING on M2 and above) are written as a
-# violation that names both nets, so that the next session gives the held
-# one back. A corner is convex where none of the three points beside it,
-# outward and along its two edges, lies in the net's shapes on that layer.
-# Shapes whose projections touch count only across a horizontal line: on
-# run r13's first build, sign-off flagged 31 of the 76 pairs that touch so
-# and none of the 234 that touch across a vertical line, and this check
-# then named 132 of sign-off's 133 pairs (and 45 that it did not flag).
-CORNER = 20
-via_metal = {}
-
-
-def metal_boxes(shapes):
-    for kind, item, where in shapes:
-        if kind == "box":
-            if item.getName().startswith("M"):
-                yield item.getName(), (where.xMin(), where.yMin(), where.xMax(), where.yMax())
-            continue
-        if item.getName() not in via_metal:
-            via_metal[item.getName()] = [
-                (box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                for box in item.getBoxes()
-                if box.getTechLayer() is not None and box.getTechLayer().getName().startswith("M")]
-        for layer, x1, y1, x2, y2 in via_metal[item.getName()]:
-            yield layer, (where[0] + x1, where[1] + y1, where[0] + x2, where[1] + y2)
-
-
-def convex_corners(shapes):
-    by_layer = {}
-    for layer, box in metal_boxes(shapes):
-        by_layer.setdefault(layer, []).append(box)
-    for layer, boxes in by_layer.items():
-        def covered(x, y):
-            return any(b[0] < x < b[2] and b[1] < y < b[3] for b in boxes)
-        for b in boxes:
-            for x, y, sx, sy in ((b[0], b[1], -1, -1), (b[2], b[1], 1, -1),
-                                 (b[0], b[3], -1, 1), (b[2], b[3], 1, 1)):
-                if not (covered(x + sx * 0.5, y + sy * 0.5) or covered(x + sx * 0.5, y - sy * 0.5)
-                        or covered(x - sx * 0.5, y + sy * 0.5)):
-                    yield layer, (x, y, sx, sy)
-
-
-def corner_check(changed):
-    bins = {}
-    for name in changed:
-        for layer, c in convex_corners(wire_shapes(block.findNet(name).getWire())):
-            bins.setdefault((layer, c[0] // BIN, c[1] // BIN), []).append((c, name))
-    found = {}
-    for held_name, shapes in held_shapes:
-        for layer, c in convex_corners(shapes):
-            for bx in range((c[0] - CORNER) // BIN, (c[0] + CORNER) // BIN + 1):
-                for by in range((c[1] - CORNER) // BIN, (c[1] + CORNER) // BIN + 1):
-                    for o, name in bins.get((layer, bx, by), ()):
-                        dx = o[0] - c[0]
-                        dy = o[1] - c[1]
-                        if dx and dx * c[2] >= 0 and dy * c[3] >= 0 and dx * o[2] <= 0 \
-                                and dy * o[3] <= 0 and dx * dx + dy * dy < CORNER * CORNER:
-                            found[(layer, name, held_name)] = ((c[0] + o[0]) / 2000, (c[1] + o[1]) / 2000)
-    with open(f"{env['ECO_REPORTS']}/corner_{STAGE}{SESSION}.rpt", "w") as out:
-        for (layer, name, held_name), (x, y) in sorted(found.items()):
-            out.write(f"violation type: Corner Spacing (changed net against held net)\n"
-                      f"\tsrcs: net:{name} net:{held_name}\n"
-                      f"\tbbox = ({x:.4f}, {y:.4f}) - ({x:.4f}, {y:.4f}) on Layer {layer}\n")
-    return len(found)
-
-
 # The neighbour stage copies every net whose wire the router changed.
 if STAGE == "neighbour":
     routed_nets = set(reroute)
@@ -547,11 +426,6 @@ if STAGE == "neighbour":
     line(f"  the router changed the wires of {sum(name in routed_nets for name in moved)} of the "
          f"{len(routed_nets)} routed nets and of {sum(name not in routed_nets for name in moved)} "
          f"of the {len(given) - len(routed_nets)} held neighbours")
-    corners = corner_check(sorted(routed_nets | set(moved)))
-    line(f"  corner spacing under {CORNER} nm between a changed and a held net: {corners} "
-         f"(corner_{STAGE}{SESSION}.rpt)")
-    if corners:
-        sys.exit(f"the neighbour stage left {corners} corner spacing violations against held nets")
     reroute = moved
     cleared = list(moved)
 
@@ -585,45 +459,15 @@ for name in reroute:
         odb.dbWire.destroy(net.getWire())
     encoder = odb.dbWireEncoder()
     encoder.begin(odb.dbWire.create(net))
-    decoder = odb.dbWireDecoder()
-    decoder.begin(source)
-    junctions = {}
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
-                      odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
-            layer = target_tech.findLayer(decoder.getLayer().getName())
-            kind = decoder.getWireType()
-            if opcode == odb.dbWireDecoder.PATH:
-                encoder.newPath(layer, kind)
-            elif opcode == odb.dbWireDecoder.JUNCTION:
-                encoder.newPath(junctions[decoder.getJunctionValue()], kind)
-            elif opcode == odb.dbWireDecoder.SHORT:
-                encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, kind)
-            else:
-                encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer, kind)
-        elif opcode == odb.dbWireDecoder.POINT:
-            x, y = decoder.getPoint()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            x, y, ext = decoder.getPoint_ext()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, ext)
-        elif opcode == odb.dbWireDecoder.TECH_VIA:
-            via = target_tech.findVia(decoder.getTechVia().getName())
-            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
-        elif opcode == odb.dbWireDecoder.VIA:
-            junctions[decoder.getJunctionId()] = encoder.addVia(target_via(decoder.getVia()))
-        elif opcode == odb.dbWireDecoder.RECT:
-            encoder.addRect(*patch(source, decoder))
-        elif opcode == odb.dbWireDecoder.ITERM:
-            iterm = decoder.getITerm()
-            encoder.addITerm(target.findITerm(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
-        elif opcode == odb.dbWireDecoder.BTERM:
-            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
-        elif opcode == odb.dbWireDecoder.RULE:
-            sys.exit(f"net {name} was routed with a non-default rule, which the copy does not carry")
+    copied = copy_wire(
+        source, encoder,
+        layer=lambda layer: target_tech.findLayer(layer.getName()),
+        tech_via=lambda via: target_tech.findVia(via.getName()),
+        via=target_via,
+        iterm=lambda iterm: target.findITerm(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"),
+        bterm=lambda bterm: target.findBTerm(bterm.getName()))
+    if not copied:
+        sys.exit(f"net {name} was routed with a non-default rule, which the copy does not carry")
     encoder.end()
 if unrouted:
     sys.exit(f"nets left without wires: {' '.join(unrouted)}")
