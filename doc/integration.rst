@@ -389,13 +389,12 @@ does not measure passes on the same final database, so release 1.1 is
 signed off. Run r08 closes the two misses of release 1.0, core_clk skew and
 the east window at SS. The items below stay open.
 
-- The ECO stage's routed round does not yet route. The stage times
-  the routed design in sign-off's four views and agrees with sign-off to
-  0.1 ps in each (run r08), but a round that keeps the untouched wires
-  stopped twice with the router's DRT-1231 on untouched register pins that
-  lie on the edge of a router work area, after 67 violations at its second
-  iteration (``runs/r08_release.rst``, section 7). The stage passes the
-  database on unchanged when no view misses, as on r08.
+- Release 1.2's ECO routes in place: its run r14, built in the working
+  repository, passes sign-off and the own checks on its final database
+  (TITLIS-IQC runs, run r14), but release 1.2 is not yet made, since one
+  uninterrupted ``make signoff`` of both configurations in a clean clone
+  is still to be run. What release 1.2 changes for software is in
+  section 4.
 - The mon_capture mutant survives. It is argued to change no output that a
   legal input reaches, but its equivalence proof with an invariant ends
   undecided, because the invariant is not yet inductive (TITLIS-IQC

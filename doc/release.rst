@@ -38,25 +38,47 @@ its timing missed by 876 ps at SS (run r12, build a). The clear now takes
 the 0-or-1 count from bit 0, which rests on two facts of the design that
 the TITLIS-IQC design review, section 3, states.
 
-Release 1.2 is not yet made. Its patch is placed and repaired on r08's
-database, and its nets are routed with the rest held, but no routed result
-yet passes sign-off. In run r13's first build, whose neighbour stage gives
-back in each session the held nets that violations name, the router ended
-with no violation and sign-off failed on 134 corner spacing violations
-between changed and held nets, one setup path (−43.8 ps at SS, on the
-max-delay path from the register port's address into a counter bit) and
-the goal nets_rerouted (1,327). The goal was derived from the 775 routed
-nets alone, but sign-off also counts the 208 nets that the sweep removes,
-and the neighbour sessions move about 350 held nets; the goal stays as
-derived and is missed. The sessions now check corner spacing against held
-nets, which named 132 of sign-off's 133 pairs on that build, and a new
-stage swaps new gates on failing paths to SL, keeping every wire, which
-took that build's setup to +11.6 ps. With both, eight sessions ended with
-no router violation but with one to eleven corner pairs at a new place
-each time, and the run was stopped before a GDS (TITLIS-IQC runs, run
-r13). Neither the ECO's sign-off nor the own checks on its database have
-passed. The bench, coverage and mutants of the ECO's configuration pass
-on the patched RTL.
+The routed round went through runs r11 to r14. Runs r12 and r13 routed the
+patch's nets with every other wire held as special wires and then gave
+the routed nets and about 5,300 held neighbours back to the router; the
+router does not judge corner spacing against special wires, and giving the
+held nets back moved the fault from net to net and moved 350 to 390 held
+wires, so the goal nets_rerouted (1,327 in r13) was missed. Run r14 holds
+every wire that the patch does not change, gives back only the held nets
+that a violation names (14), and ends the corner spacing pairs between a
+routed and a held wire by extending the routed wire's line end along its
+track just past the held wire's end (174 line ends), which leaves the two
+in a parallel run at minimum spacing (TITLIS-IQC runs, run r14). The goal
+was derived before the sweep's 208 removed nets were known to count; r14
+meets it as derived, 736 rerouted against at most 970, with 297 cells
+added against at most 320.
+
+Run r14, built in the working repository with the scripts of commit
+d0e4794 from run r12's patch stage, gives ``SIGNOFF PASS titlis_iqc_eco:
+29 passed; not applicable: antenna, rebuilt, levels, faults, record`` with
+``--record``: setup +13.3 ps at func SS (release 1.1: +20.2 ps), +49.5 ps
+at shift SS (+146.3 ps), hold +9.6 ps at FF (unchanged), 0 router
+violations, DRC and LVS pass, IR drop 1.06%, 89.8 mW. The [frozen] check
+keeps ports, pins, pin order, outline, clock tree and placement, with 297
+cells added, 208 removed (each listed, with its reason), 0 moved and 736
+nets rerouted. Every own check passes on the ECO's final database: core_clk
+insertion 281.5 ps and skew 73.5 ps, the east window at SS (−17.1 to
++18.5 ps) and FF (−9.2 to +8.1 ps), placed cells 1.02 times the plan,
+SLVT 5.0%, idle power 5.65%, scan shift through all ten chains, and
+the four-state reset check on the patched RTL.
+
+``signoff run signoff/titlis_iqc_eco.toml --release`` on the same build
+gives ``SIGNOFF PASS titlis_iqc_eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``. Release 1.2's hand-off views are generated from
+r14's final database into ``views/release_1_2`` (``make eco_views``), and
+the check of their abstract (``make eco_views_check``) passes all 132
+comparisons within 0.7 ps of flat timing, and its self-test rejects the
+abstract of an altered netlist as it must.
+
+Release 1.2 is not yet made: one uninterrupted ``make signoff`` of both
+configurations in a clean clone, with ``--release`` on both, is still to
+be run, since r14 was built in the working repository from r12's patch
+stage.
 
 2 Release 1.1
 =============

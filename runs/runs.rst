@@ -37,6 +37,9 @@ r12    see record  4      GDS        −876.3    −30,290   +9.7      0      76
 r13    see record  4      GDS        −43.8     −43.8     +9.6      0      76,533        release 1.2 ECO, build a:
                                                                                         sign-off fails; build b
                                                                                         stops at routing
+r14    d0e4794     4      GDS        +13.3     0         +9.6      0      76,533        release 1.2 ECO, corner
+                                                                                        stage: sign-off and own
+                                                                                        checks pass
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 
 The r03 slack figures are sign-off's, with extracted parasitics, over both
@@ -71,3 +74,7 @@ at routing. The r13 figures are sign-off's for run r13's first build
 (the scripts of commit 2890a21 without its corner check and SL stage, on
 r12's patch and route stage), whose placed cells are r08's with 297 gates
 added and 208 swept; its record gives build b, which stops at routing.
+The r14 figures are sign-off's for run r14 (the scripts of commit d0e4794
+from r12's patch stage, in the working repository), whose placed cells are
+r13's; its record gives the router's lines of each stage and the own
+checks on its final database.
