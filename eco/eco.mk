@@ -171,7 +171,9 @@ $(ECO_REPORTS)/eco.txt: $(ECO_FLOW)/7_5_vt.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco
 	@cat $@
 
 # Setup that the routed patch misses is repaired by swapping new gates to SL,
-# which keeps every wire, in each of sign-off's views in turn.
+# which keeps every wire, in each of sign-off's views in turn. The SDC's
+# reading log goes to the ECO's reports: a build of the ECO alone has no
+# release report folder (run r15, on run r10's database).
 ECO_VT_MARGIN = $(SETUP_MARGIN)
 
 $(eval $(call eco_inputs,7_5_vt,ECO_VIEWS ECO_VT_MARGIN SYNTH_DONT_USE,\
@@ -182,6 +184,7 @@ $(ECO_FLOW)/7_5_vt.odb: $(ECO_FLOW)/7_5_vt.inputs
 	db=$(ECO_FLOW)/7_4_corner.odb; \
 	for view in $(ECO_VIEWS); do \
 	  ECO_VIEW=$$view ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_REPORT=$(ECO_REPORTS)/vt.txt FLOW_DIR=$(ECO_FLOW) \
+	    REPORT_DIR=$(ECO_REPORTS) \
 	    IN_DB=$$db OUT_DB=$(ECO_FLOW)/vt_$$view.odb \
 	    $(OPENROAD) $(SCRIPTS)/eco_vt.tcl 2>&1 | tee $(ECO_LOGS)/vt_$$view.log > /dev/null || exit 1; \
 	  db=$(ECO_FLOW)/vt_$$view.odb; \
