@@ -40,6 +40,8 @@ r13    see record  4      GDS        −43.8     −43.8     +9.6      0      76
 r14    d0e4794     4      GDS        +13.3     0         +9.6      0      76,533        release 1.2 ECO, corner
                                                                                         stage: sign-off and own
                                                                                         checks pass
+r15    87936f6     4      GDS        +28.3     0         +7.3      0      76,533        release 1.2 ECO on r10's
+                                                                                        database: sign-off passes
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 
 The r03 slack figures are sign-off's, with extracted parasitics, over both
@@ -77,4 +79,6 @@ added and 208 swept; its record gives build b, which stops at routing.
 The r14 figures are sign-off's for run r14 (the scripts of commit d0e4794
 from r12's patch stage, in the working repository), whose placed cells are
 r13's; its record gives the router's lines of each stage and the own
-checks on its final database.
+checks on its final database. The r15 figures are sign-off's for the same
+ECO made in a clean clone on run r10's rebuilt release database
+(``r15_eco_r10.rst``).
