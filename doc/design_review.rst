@@ -77,11 +77,14 @@ project's scripts by their make target.
        the accumulators, and every integrator stepped on them.
      - serious
      - Frames are counted per slot, and an incomplete slot invalidates the
-       period. An invalid period updates nothing, the first period after any
-       reset, monitor start or release is invalid, and nothing is added
-       during a hold (sections 7 and 8.1).
+       period. An invalid period updates nothing. The first period after a
+       core_clk reset or a release is invalid, and so is the period running
+       when a frame marked as a restart (the first of each alignment)
+       reaches the estimator, or, if none runs then, the next period to
+       start. Nothing is added during a hold (sections 7 and 8.1).
      - Bench run loop, in which no integrator moves on the first period
-       after a release, after a monitor start or after a second release.
+       counted after a release, after a monitor start or after a second
+       release.
        Bench run reset_mon, in which a mon_clk reset in mid-traffic makes
        the period invalid. Bench run monitor, in which FRAMES accumulates
        nothing while the loops hold, and a mon_clk stop in mid-frame makes
@@ -94,7 +97,8 @@ project's scripts by their make target.
      - serious
      - The update is counted from the transmit period end, slots are 1, 2
        or 4 frames, D is at most 252 cycles and the tap sequence at most
-       256. Taps are ready at 668 cycles and live at 768 (section 8.7).
+       256. Taps are ready at 668 cycles and at the pins at 773 (section
+       8.7).
      - Bench run workload, with 4-frame slots and D = 252 cycles (MON_DELAY
        63), whose tap_update_cycles (773) is a sign-off goal against 1,024.
    * - R6
@@ -155,9 +159,10 @@ project's scripts by their make target.
        values, a trunk from a south-east pin to the west edge gives about
        424 ps of insertion with OCV, over the 350 ps limit.
      - serious
-     - SLVT clock buffers and gates, a double-width trunk on M6 and M7 to
-       the die centre, an H-tree to the unit gates and the pin at the middle
-       of the east edge, for a budget of 260 ps (section 14.5).
+     - The core_clk pin is at the middle of the east edge. Each lane gate
+       is clocked from the pin by an SLVT inverter trunk of its own, and an
+       SLVT tree on M6 and M7 reaches the other gates, each at its unit's
+       centroid (sections 14.3 to 14.5).
      - Clock script (make check_clock) at SS on the final database: r08
        gives an insertion of 281.3 ps and a skew of 73.3 ps (both pass).
        Sign-off clocks, which passes in r08.

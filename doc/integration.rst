@@ -147,7 +147,8 @@ lengths are given below.
 ============  ================  ==============================================
 Reset         Minimum length    Effect
 ============  ================  ==============================================
-core_rst_n    8 core_clk        every core_clk flop, no reg_ack until released
+core_rst_n    8 core_clk        control and state registers and lane launch
+                                flops, no reg_ack until released
 mon_rst_n     8 mon_clk         capture and write side, the read side realigns
 cfg_rst_n     8 cfg_clk         register port, a pending access is cancelled
 ============  ================  ==============================================
@@ -284,7 +285,7 @@ Power assumed for each macro                   1.5 mW, 2.4 mA        specificati
 A vector present at the west pins in cycle t leaves the east pins in cycle
 t + 8, and its last two samples in cycle t + 9, for every alignment and
 every tap set. The tap update is counted from the end of the transmit
-dither period to the first sample filtered with the new taps, with
+dither period to the first vector with the new taps at the east pins, with
 4-frame slots and the largest monitor delay of 252 cycles. Idle means
 transmit muted, monitor stopped and loops holding. The macro figure is
 the sum of the power that the macros' typical views give for the workload

@@ -149,7 +149,9 @@ mon_data[8i+7:8i] with i = 0 the earliest. The data settle 0.94 ns after
 the launching rise of mon_clk at the pin and hold for 0.25 ns after the
 capturing rise. The capture register takes every cycle, and samples are
 used only while CTRL.mon_run is set. mon_clk shares the reference of
-core_clk, and its phase is unknown.
+core_clk, and its phase is unknown. mon_clk may stop and restart while
+mon_rst_n is high. A stop while the monitor runs drops the frame in
+progress, and the read side aligns again once the clock runs.
 
 5 Bias outputs
 ==============
@@ -245,7 +247,7 @@ Address            Name          Type  Reset value
 =================  ============  ====  ================================================
 0x00               ID            RO    0x5449_5100 + NTAPS (0x5449_5104)
 0x01               CTRL          RW    0x0000_0005
-0x02               STATUS        RO    0x0000_0001 once parked after reset
+0x02               STATUS        RO    0x0000_0001
 0x03               ALIGN         RW    0
 0x04               SLOT_CFG      RW    0
 0x05               MON_DELAY     RW    0
@@ -274,13 +276,19 @@ The fields of CTRL and STATUS are given below with their effects.
 Register    Bits      Reset  Meaning and side effects
 ==========  ========  =====  ========================================================
 CTRL        [0]       1      tx_mute. Setting it zeros the input at once, and 12
-                             cycles later the lanes park with dac_fclk low. Clearing
-                             it opens the lane gates, the datapath gates 2 cycles
-                             later and the input 2 cycles after that.
+                             cycles later the lanes park with dac_fclk low. With t
+                             the cycle in which the first west vector replaced by
+                             zeros is present, the last dac_fclk{g} rise ends cycle
+                             t + 12. Clearing it opens the lane gates, the datapath
+                             gates 2 cycles later and the input 2 cycles after that.
+                             With w the cycle that the first dac_fclk{g} rise ends,
+                             the first vector taken from tx_data is the one present
+                             at the west pins in cycle w + 3.
 CTRL        [1]       0      mon_run. Setting it starts the write side and the read
                              side, which aligns to the transmit frames. Clearing it
-                             stops both and drops the frame in progress. The first
-                             period started after a start is invalid.
+                             stops both and drops the frame in progress. The period
+                             running when the first new frame reaches the
+                             estimator, or else the next period, is invalid.
 CTRL        [2]       1      loop_hold. Setting it lets the shadow set in progress
                              finish and swap, then writes no set, holds the
                              integrators and stops accumulation. Clearing it runs the
@@ -290,15 +298,15 @@ STATUS      [0]       1      tx_parked. Set when the lanes have parked, cleared 
                              a wake begins.
 STATUS      [1]       0      mon_aligned. Set while the read side is aligned and
                              cutting frames.
-STATUS      [2]       0      period_active. Set while a measurement period is in
-                             progress.
+STATUS      [2]       0      period_active. Set from the slot boundary that starts a
+                             measurement period until its update is applied or it
+                             is found invalid.
 STATUS      [3]       0      est_busy. Set while the estimator updates the
                              integrators, runs the tap sequence or writes a shadow
                              set.
 ==========  ========  =====  ========================================================
 
-STATUS.tx_parked reads 0 during a core_clk reset and 1 from at most 12
-cycles after it, which is earlier than any register access can complete.
+STATUS.tx_parked is set by a core_clk reset.
 
 7.3 Transmit and timing configuration
 -------------------------------------
@@ -471,12 +479,13 @@ The cases on the monitor side are listed below.
    * - Monitor stop against a frame in progress
      - The frame is dropped and its slot is never completed, so the period
        in progress updates no integrator. Bins of that frame already added
-       stay in the slot's entry. The next start aligns afresh, and the
-       first period started after it is invalid.
+       stay in the slot's entry. The next start aligns afresh (see
+       monitor start).
    * - Monitor start in the middle of a dither period
-     - The read side aligns to the next transmit frame boundary plus D.
-       The period in progress and the first period started after the start
-       update no integrator.
+     - The read side aligns to the first or the second transmit frame
+       boundary after the start, plus D. The period running when the first
+       frame of the new alignment reaches the estimator updates no
+       integrator, or, if none runs then, the next period to start.
    * - Frames arriving while the loops hold
      - They are counted in FRAMES.skipped and not added.
    * - MON_DELAY write while the monitor runs and the loops hold
@@ -487,8 +496,12 @@ The cases on the monitor side are listed below.
 ----------
 
 A reset of one clock domain leaves the others running, and no port accepts
-a transfer while the logic behind it is in reset. The outcomes are listed
-below.
+a transfer while the logic behind it is in reset. A core_clk reset clears
+the control and state registers and the lane launch flops, so dac_data
+carry zeros in reset. The other pipeline data registers (the filter and
+lane pipeline before the launch flops, the FFT data path and the
+returned-word register of the register file) are not cleared. The outcomes
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +537,8 @@ below.
        invalid and aligns again after the reset, so no torn frame reaches
        the FFT. The register port is not affected.
    * - core_rst_n during a frame transfer
-     - Every core_clk flop is reset, including CTRL.mon_run, so the write
-       side stops once it sees mon_run low and the pointer keeps its value.
+     - CTRL.mon_run is cleared, so the write side stops once it sees
+       mon_run low and the pointer keeps its value.
        The monitor stays stopped until CTRL.mon_run is set again, and then
        aligns afresh.
    * - core_rst_n and mon_rst_n together

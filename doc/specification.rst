@@ -158,6 +158,11 @@ datapath gates 2 cycles later, and 2 cycles after that the input is taken
 from tx_data again. The first and last vectors at the pins around a park
 are therefore zeros.
 
+At the pins, with t the cycle in which the first west vector replaced by
+zeros is present, the last dac_fclk{g} rise ends cycle t + 12. On a wake,
+with w the cycle that the first dac_fclk{g} rise ends, the first vector
+taken from tx_data is the one present at the west pins in cycle w + 3.
+
 4 Dither timing
 ===============
 
@@ -224,11 +229,16 @@ by more than one step.
 The read side runs while the monitor runs. It aligns itself at monitor
 start and after a reset of either side. It waits for a transmit frame
 boundary, waits D = 4 · MON_DELAY core cycles more, and takes the word then
-being written as the first word of a frame. The frame takes the number F of
-that transmit frame as its label. Frames then follow as consecutive 16-word
-blocks with labels F + 1, F + 2 and so on. Each monitor frame thus starts
-within one word of the point D cycles after its transmit frame boundary,
-whatever the phase of mon_clk.
+being written as the first word of a frame. It aligns to the first or the
+second transmit frame boundary after a start or the end of a reset; which
+one is free. The frame takes the number F of that transmit frame as its
+label. Frames then follow as consecutive 16-word blocks with labels F + 1,
+F + 2 and so on. Each monitor frame thus starts within one word of the point
+D cycles after its transmit frame boundary, whatever the phase of mon_clk.
+At the mon_data pins the first sample of a frame is captured about 3.0 to
+6.4 ns before the core_clk rise D cycles after the boundary, according to
+the phase of mon_clk. The window covers the capture register, the word
+packing and the pointer synchronizer.
 
 The reader reads one word every four core cycles, at least two words behind
 the writer. Each word gives four complex samples, one per cycle,
@@ -337,11 +347,15 @@ start.
 The period is valid when all its 16 slots are reported done with the ok
 mark, in order, with first-frame labels F0 + S·i for i = 0 to 15. It is
 invalid if a slot is missing or not ok, if a frame marked as a restart
-arrives, if the loops hold during the period, or if it is the first period
-started after a reset of core_clk, after monitor start or after a loop
-release. An invalid period updates no integrator and counts in
-PERIODS.invalid. A valid period counts in PERIODS.updates. Both wrap at 16
-bits, and from revision 1 a write to PERIODS clears both (section 9.3).
+reaches the estimator while it runs, or before it starts while no period
+runs, if the loops hold during the period, or if it is the first period
+started after a reset of core_clk or after a loop release. An invalid
+period updates no integrator and counts in PERIODS.invalid, and a valid
+period counts in PERIODS.updates. A valid period is counted when its update
+is applied. An invalid period is counted when its last slot is reported,
+when a hold ends it, or 16 frames after its transmit end if a slot report
+is missing. Both counters wrap at 16 bits, and from revision 1 a write to
+PERIODS clears both (section 9.3).
 
 8.2 Correlation
 ---------------
@@ -432,7 +446,10 @@ The set for slot s is written in the last 48 cycles of slot s − 1, from
 the base set committed at that time, and marked complete. At the boundary
 of slot s it swaps into the active bank, and in the same cycle the bias
 outputs change and bias_strobe is high for one cycle. The dither set has
-its own multiplier, so it never waits for the tap sequence.
+its own multiplier, so it never waits for the tap sequence. Each bias word
+takes its integrator as it stands when the set is written, so after an
+update the bias words can change at earlier strobes than the new taps, and
+not all at the same strobe.
 
 8.6 Loop hold
 -------------
@@ -450,12 +467,13 @@ sequence runs before the first set after a release.
 -------------------
 
 The tap update is counted from the transmit period end to the first
-sample filtered with the new taps. The last frame of the period reaches
-the accumulator about D + 160 cycles after the period end, the update and
-tap sequence take at most 256 cycles more, and the set then goes live at
-the next slot boundary whose write window has not yet opened. With 4-frame
-slots and D = 252 the taps are ready after at most 668 cycles and go live
-at 768, against the limit of 1,024 cycles.
+vector with the new taps at the east pins, 5 cycles after the slot boundary
+at which they swap into the active bank. The last frame of the period
+reaches the accumulator about D + 160 cycles after the period end, the
+update and tap sequence take at most 256 cycles more, and the set then
+swaps at the next slot boundary whose write window has not yet opened. With
+4-frame slots and D = 252 the taps are ready after at most 668 cycles and
+reach the pins at 773, against the limit of 1,024 cycles.
 
 9 Register port and register map
 ================================
@@ -494,7 +512,7 @@ Address    Name          Type  Fields
 =========  ============  ====  ======================================================
 0x00       ID            RO    0x5449_5100 + NTAPS
 0x01       CTRL          RW    [0] tx_mute (1), [1] mon_run (0), [2] loop_hold (1)
-0x02       STATUS        RO    [0] tx_parked, [1] mon_aligned, [2] period_active,
+0x02       STATUS        RO    [0] tx_parked (1), [1] mon_aligned, [2] period_active,
                                [3] est_busy
 0x03       ALIGN         RW    [3:0] a, signed
 0x04       SLOT_CFG      RW    [1:0] 0: 1 frame, 1: 2 frames, 2 and 3: 4 frames
@@ -573,7 +591,7 @@ shift every clock pin runs at 100 MHz.
 
 Clock gates are latch-based ICG cells behind one wrapper. The gate's enable
 flop stands beside it, and the synchronized reset of the domain is ORed
-into the enable, so that every gated flop samples its synchronous reset.
+into the enable, so that every gated flop with a reset samples it.
 scan_mode drives each gate's test enable. The gates are listed below.
 
 ==============  ============================  ===================================
@@ -597,23 +615,28 @@ mon gate        word packing, write side      monitor running
 Each clock has its own active-low reset pin (core_rst_n, mon_rst_n,
 cfg_rst_n). Each is synchronized in its own domain by three plain flops
 without asynchronous clear, so that assertion as well as release is
-synchronous and a reset can never reach a gate enable in mid-cycle. Every
-other flop uses the synchronized reset synchronously, so every flop can be
-a scan flop. A clock must run while its reset is asserted.
+synchronous and a reset can never reach a gate enable in mid-cycle. The flops
+that a reset clears use the synchronized reset synchronously, so every flop
+can be a scan flop. A clock must run while its reset is asserted.
 
 =============  ================  ===============================================
 Reset          Minimum length    Effect
 =============  ================  ===============================================
-core_rst_n     8 core_clk        every core_clk flop, the read side realigns,
-                                 the period in progress is invalid, no reg_ack
+core_rst_n     8 core_clk        clears the control and state registers and
+                                 the lane launch flops (dac_data carry zeros
+                                 in reset), the read side realigns, the period
+                                 in progress is invalid, no reg_ack
 mon_rst_n      8 mon_clk         capture and write side stop, the pointer is kept,
                                  the read side realigns
 cfg_rst_n      8 cfg_clk         reg_ack low, forwarded request withdrawn,
                                  the core side cancels a pending access
 =============  ================  ===============================================
 
-The minimum length covers the three synchronizer stages, the gate enable
-flop and two more cycles. A reset of one domain leaves the others running.
+A core_clk reset does not clear the other pipeline data registers: the
+filter and lane pipeline before the launch flops, the FFT data path and the
+returned-word register of the register file. The minimum length covers the
+three synchronizer stages, the gate enable flop and two more cycles. A reset
+of one domain leaves the others running.
 
 When core_rst_n and cfg_rst_n are asserted together, as at power-up,
 core_rst_n must be released no earlier than cfg_rst_n. The cfg_clk side
@@ -803,20 +826,19 @@ Edge   Pins   Placement
 =====  =====  ================================================================
 West   129    tx_data over the transmit band, sample 0 at the south end,
               tx_valid at the middle
-East   133    dac_data{g} and dac_fclk{g} in lane g's quarter of the
-              transmit band, group 0 at the south, dac_fclk{g} at the middle
-              of its group, core_clk below group 0 and just above the
-              monitor band
+East   133    core_clk at the middle of the edge, then lane groups 0 to 3
+              northwards, each of dac_data{g}[0..15], dac_fclk{g} and
+              dac_data{g}[16..31]
 South  56     mon_data, mon_clk and mon_rst_n at the south-west, the scan
               ports along the rest of the edge
 North  115    bias words above the estimator, register port, cfg_clk,
               cfg_rst_n and core_rst_n above the register file
 =====  =====  ================================================================
 
-Each lane group of 33 pins spans about 19 µm at a pitch of about 0.58 µm,
-beside a column of its 32 launch flops. The four groups leave the southern
-4 µm of the transmit band for core_clk, which puts its pin about 8 µm
-south of the middle of the east edge.
+The core_clk pin is placed at y = 83.148 µm of the die's 166.32 µm, 20.6 µm
+above the monitor band. The four lane groups share the 78 µm north of it
+from y = 85.45 µm. Each group of 33 pins spans about 19 µm at a pitch of
+about 0.59 µm, beside the column of its 32 launch flops.
 
 14.4 Power grid and routing
 ---------------------------
@@ -833,30 +855,23 @@ from the first IR drop run on the first synthesized netlist.
 14.5 core_clk tree
 ------------------
 
-The core_clk tree has one root buffer beside the east pin and a trunk on M6
-and M7, under a double-width rule, about 59 µm west and 8 µm north to the
-die centre. From there an H-tree reaches one clock gate per unit, placed at
-the unit's centroid with its enable flop beside it, and a local tree runs
-from each gate to its flops. The ungated leaves of section 10 hang from the
-H-tree directly. Clock buffers and gates are SLVT. The insertion budget at
-SS with 5% OCV is given below.
+Each lane gate is clocked from the core_clk pin by a trunk of SLVT
+inverter stages of its own, 28, 28, 26 and 26 stages for lanes 0 to 3,
+placed evenly on the line from the pin to the gate. The counts are even, so
+a rising and a falling edge pass the same stages before the lane column.
+The rest of the block is clocked by a buffered tree from the same pin,
+which reaches one clock gate per unit and runs on from each gate to its
+flops. Each gate is placed at the centroid of its flops with its enable
+flop beside it, and the ungated leaves of section 10 hang from the tree
+directly. Every macro has a BUFx16f clock buffer of its own beside its
+clock pins. Clock buffers, gates and trunk inverters are SLVT, except the
+early branches that the clock trim after routing moves to a slower
+threshold voltage of the same footprint. The TITLIS-IQC integration notes,
+section 2, give the tree in detail with its measured figures.
 
-=============================  ==========
-Segment                        Delay
-=============================  ==========
-Pin to root buffer             20 ps
-Trunk and H-tree               115 ps
-Clock gate                     40 ps
-Local tree                     85 ps
-Total                          260 ps
-Limit                          350 ps
-=============================  ==========
-
-This leaves a margin of 90 ps. The skew budget is 60 ps against the limit
-of 80 ps. The H-tree balances the gates, so the skew comes mainly from the
-differences between local trees, and both figures are set for the first
-clock tree synthesis and measured by the project's insertion and skew
-script after it and after routing.
+Insertion and skew are measured at SS with 5% OCV by the project's clock
+script after clock tree synthesis and after routing, against the limits of
+section 15.1.
 
 The mon_clk tree runs from the south-west pin to the capture register, the
 mon gate with the write side and the write port of u_fbuf, and the cfg_clk
@@ -904,7 +919,8 @@ Item                                       Budget                               
 =========================================  ===================================  ==================
 Transmit latency, latest sample            8 cycles plus c samples, 9 cycles,   ≤ 9 cycles
                                            constant
-Tap update after the transmit period end   ready at 668 cycles, live at 768     ≤ 1,024 cycles
+Tap update after the transmit period end   ready at 668 cycles, at the pins     ≤ 1,024 cycles
+                                           at 773
 Placed slow-corner WNS, trial netlist      ≥ −47 ps, 5% of the period           ≥ 0 at sign-off
 core_clk insertion                         260 ps                               ≤ 350 ps
 core_clk skew                              60 ps                                ≤ 80 ps
@@ -918,14 +934,14 @@ Static IR drop, each rail                  from the first IR run                
 The tap update budget holds for every slot length. With 4-frame slots the
 write window of the boundary at 768 cycles opens at 720, so the estimator
 can end up to 52 cycles later than planned and still meet it. Later than
-that the taps go live at 1,024 cycles, which is still within the limit.
+that the update would miss the limit.
 Shorter slots have nearer boundaries and more margin.
 
 Idle means transmit muted, monitor stopped and loops holding. In idle the
-root, the trunk, the H-tree, the ungated leaves and leakage draw power, so
-the figure is taken from the testbench's idle phase. Power is taken at SS,
-where leakage is largest, so most cells are RVT and SLVT is kept for the
-clock tree, the east edge and critical paths.
+tree up to the clock gates, the lane trunks, the ungated leaves and leakage
+draw power, so the figure is taken from the testbench's idle phase. Power
+is taken at SS, where leakage is largest, so most cells are RVT and SLVT is
+kept for the clock tree, the east edge and critical paths.
 
 15.2 Ports
 ----------
