@@ -178,8 +178,16 @@ table below gives. Software reads REVISION once after reset. On revision
 0 it takes the difference of two readings of PERIODS and FRAMES, and on
 revision 1 it clears them by a write and takes the write's returned word
 as its reading, which counts every event once (specification, section
-9.3). Everything else in the register map, the handshake and its bounds
-is unchanged.
+9.3). The rest of the register map and the handshake's bounds are
+unchanged.
+
+Release 1.2 also gives four behaviours at the ports that releases 1.0 and
+1.1 miss. An ACC_DATA read never returns the sum of part of a slot. An
+access that the core side acknowledged before a core_clk reset returns the
+word from before the access and is not performed again. A monitor stop
+drops a frame that is inside the FFT. dac_data carry zeros from the first
+cycle after a core_clk reset reaches the logic. The TITLIS-IQC release
+notes, section 1, list them with the cases that release 1.1 misses.
 
 =========  ==========  ======================================  ======================================
 Address    Register    Releases 1.0 and 1.1                    Release 1.2

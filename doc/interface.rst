@@ -375,8 +375,8 @@ REVISION    [3:0]     1      Revision of the block. Releases 1.0 and 1.1 read 0,
 ACC_ADDR    [9:6]     0      Slot s of the entry that ACC_DATA reads.
 ACC_ADDR    [5:0]     0      Bin k of the entry that ACC_DATA reads.
 ACC_DATA    [31:0]    none   32-bit unsigned sum of entry (s, k). The read waits
-                             while the accumulator uses the read port of macro
-                             s mod 8, which is at most one slot.
+                             for the read port of macro s mod 8 and while slot s
+                             has frames added, at most one slot (section 8.1).
 ==========  ========  =====  ========================================================
 
 8 Requests that meet
@@ -398,12 +398,16 @@ with their outcome.
      - They cannot meet. The handshake carries one transfer at a time, so
        an ACC_ADDR write always completes before the ACC_DATA read that
        follows it.
-   * - ACC_DATA read while the accumulator adds frames of a slot stored in
-       the same macro
-     - The read waits until that slot ends, at most one slot (256 core_clk
-       cycles), then reads. It therefore never returns a slot sum in the
-       middle of a slot. It returns the complete sum of the slot just ended
-       if that is the slot addressed, and the older sum otherwise.
+   * - ACC_DATA read while the accumulator adds frames
+     - The read waits for a cycle in which the accumulator does not use the
+       read port and, if the slot addressed is the one whose frames are
+       being added, until the sums of its last frame are written. The wait
+       is at most one slot (256 core_clk cycles). The read therefore never
+       returns a slot sum in the middle of a slot. It returns the complete
+       sum of the slot just ended if that is the slot addressed, the
+       complete sum of the slot's previous instance if it is performed
+       before the first sum of the slot's first frame is written, and the
+       older sum otherwise.
    * - ACC_DATA read while the macro is idle, the monitor is stopped or the
        loops hold
      - The read is performed at once. After a monitor stop or an invalid
@@ -478,9 +482,11 @@ The cases on the monitor side are listed below.
      - Outcome
    * - Monitor stop against a frame in progress
      - The frame is dropped and its slot is never completed, so the period
-       in progress updates no integrator. Bins of that frame already added
-       stay in the slot's entry. The next start aligns afresh (see
-       monitor start).
+       in progress updates no integrator. This holds for a frame still
+       being read from the frame buffer and for one inside the FFT. Bins of
+       that frame already added stay in the slot's entry, and
+       FRAMES.accumulated counts the frame if its first bin was added. The
+       next start aligns afresh (see monitor start).
    * - Monitor start in the middle of a dither period
      - The read side aligns to the first or the second transmit frame
        boundary after the start, plus D. The period running when the first
@@ -510,10 +516,14 @@ are listed below.
    * - Case
      - Outcome
    * - core_rst_n during a register transfer
-     - No reg_ack is given while core_clk is in reset. A request still
-       waiting when the reset ends is performed once on the reset state and
-       then acknowledged. An access performed before the reset is undone by
-       it, whether or not its acknowledge reached reg_ack.
+     - No core acknowledge is given while core_clk is in reset. An access
+       performed before the reset is undone by it and is not performed
+       again. Its reg_ack returns the word from before the access, whether
+       it rises before, during or after the reset. It can rise during the
+       reset only in its first two cfg_clk cycles, for an access that the
+       core side acknowledged before the reset. A request still waiting
+       when the reset ends is performed once on the reset state and then
+       acknowledged (specification, section 9.1).
    * - cfg_rst_n during a register transfer
      - reg_ack falls, the forwarded request is withdrawn, and the core side
        cancels an access not yet performed, such as an ACC_DATA read

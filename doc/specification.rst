@@ -257,7 +257,10 @@ again. The first frame after each alignment is marked as a restart.
 
 The FFT computes the power of bins 0 to 63 of the 128-point real DFT of
 each frame, X[k] = Σ x[i]·exp(−j2πik/128), through a 64-point complex
-transform of z.
+transform of z. It runs on the monitor's gated clock. A monitor stop clears
+its frame state at the last edge that the gate passes, so a frame inside
+the FFT at a stop is dropped like one still being read, and only its bins
+that have already left the FFT are added.
 
 6.1 Complex transform
 ---------------------
@@ -326,8 +329,13 @@ that arrived while the loops hold. Both wrap at 16 bits, and from revision 1
 a write to FRAMES clears both (section 9.3).
 
 A register read of ACC_DATA returns the sum of entry (ACC_ADDR.slot,
-ACC_ADDR.bin). It waits while the accumulator uses that macro's read port,
-which is at most one slot.
+ACC_ADDR.bin). It waits for a cycle in which the accumulator does not use
+the read port. While the monitor runs aligned and the loops run, it also
+waits while the slot addressed has frames added and until the sums of its
+last frame are written, so it never returns the sum of part of a slot. A
+read performed in the cycles before the first sum of the slot's first frame
+is written returns the complete sum of the slot's previous instance. The
+wait is at most one slot.
 
 8 Estimator
 ===========
@@ -497,6 +505,19 @@ when the request falls. If the request falls before the access is done,
 which a cfg_clk reset can cause, the access is cancelled. A reset of either
 side therefore can neither repeat a transfer nor pair an old acknowledge
 with a new request. No acknowledge is given while core_clk is in reset.
+
+A core_clk reset keeps the core side's record that the forwarded request
+has been performed while the request stays high. An access performed
+before the reset is therefore acknowledged after it, with the word that it
+returned before the reset, and is not performed again, while the reset
+undoes its effect. A request not yet performed, such as an ACC_DATA read
+still waiting for the accumulator, is performed once on the reset state
+after the reset. The cfg_clk side sees the core acknowledge two cfg_clk
+cycles late, and a core_clk reset of the minimum length is shorter than one
+cfg_clk cycle, so no synchronizer can see it in time. reg_ack can therefore
+still rise in the first two cfg_clk cycles of a core_clk reset, for an
+access that the core side acknowledged before the reset, and it then
+returns the word from before that access.
 A reg_req that the controller holds high through a cfg_clk reset is a new
 request, so the core side performs its access again if it had performed it
 before the reset. Only a write to PERIODS or FRAMES shows this (section 9.3).

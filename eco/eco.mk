@@ -16,7 +16,7 @@ ECO_PATCHES  = eco/rtl.patch eco/tb.patch
 
 # Modules that the RTL patch changes. Every other unit keeps the release's
 # gates, and the ECO's equivalence check holds the list to the patch.
-ECO_MODULES  = titlis_iqc regs acc est est_period
+ECO_MODULES  = titlis_iqc regs acc est est_period tx_lane
 
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_NETLIST   = $(ECO_SYNTH)/$(DESIGN).v

@@ -1,6 +1,14 @@
 --- a/rtl/acc.sv
 +++ b/rtl/acc.sv
-@@ -30,6 +30,9 @@
+@@ -9,6 +9,7 @@
+   input  logic                   rst,
+   input  logic                   scan_mode,
+   input  logic                   mon_run_i,
++  input  logic                   aligned_i,
+   input  logic                   hold_i,
+   input  logic [1:0]             slot_frames_i,
+ 
+@@ -30,6 +31,9 @@
    output logic                   restart_o,
    output logic [15:0]            frames_o,
    output logic [15:0]            skipped_o,
@@ -10,7 +18,7 @@
  
    input  logic                   rd_req_i,
    input  logic [3:0]             rd_slot_i,
-@@ -86,7 +89,7 @@
+@@ -86,7 +90,7 @@
    clock_gate u_cg_acc (
      .clk      (clk),
      .rst      (rst),
@@ -19,7 +27,27 @@
      .test_en_i(scan_mode),
      .gclk_o   (gclk)
    );
-@@ -207,18 +210,32 @@
+@@ -145,6 +149,10 @@
+   assign seen_next  = new_slot ? frame_first : track_seen_q;
+   assign slot_ok    = seen_next && count_next == 3'(slot_mask) + 3'd1;
+ 
++  // The tracked slot stays open from its first added frame until its report
++  // has been written, unless a frame of a later slot starts first.
++  logic slot_closed;
++
+   always_ff @(posedge gclk) begin
+     if (rst) begin
+       track_valid_q <= 1'b0;
+@@ -156,6 +164,8 @@
+       track_base_q  <= frame_base;
+       track_count_q <= count_next;
+       track_seen_q  <= seen_next;
++    end else if (slot_closed) begin
++      track_valid_q <= 1'b0;
+     end
+   end
+ 
+@@ -207,18 +217,32 @@
    // Frame counters and restart
    // --------------------------------------------------------------------------
  
@@ -58,6 +86,65 @@
        restart_o <= frame_start & restart_i;
      end
    end
+@@ -283,15 +307,33 @@
+   end
+ 
+   // A register read takes the read port in a cycle without an accumulator
+-  // read, so that both share one address and one data select.
++  // read, so that both share one address and one data select. It also waits
++  // while the addressed slot is open and its frames still arrive, and while
++  // its last sums are still being written, so that it never returns a sum
++  // from the middle of a slot. A slot that follows the previous one at once
++  // writes its first sum 4 cycles after its first bin, and a read in the
++  // cycles before that returns the complete sum of its previous instance.
++  logic [3:0]              track_slot;
++  logic                    report_writing;
++  logic                    slot_busy;
++  logic                    report_busy;
++  logic                    read_blocked;
+   logic                    issue_read;
+   logic                    register_read;
+   logic [MACROS-1:0]       read_enable;
+   logic [5:0]              read_address;
+   logic [3:0]              read_select;
+ 
++  always_comb begin
++    case (slot_frames_i)
++      2'd0:    track_slot = track_base_q[3:0];
++      2'd1:    track_slot = track_base_q[4:1];
++      default: track_slot = track_base_q[5:2];
++    endcase
++  end
++
+   assign issue_read    = issue_valid_q & !issue_first_q;
+-  assign register_read = read_state_q == READ_WAIT && rd_req_i && !issue_read;
++  assign register_read = read_state_q == READ_WAIT && rd_req_i && !read_blocked;
+   assign read_address  = register_read ? rd_bin_i : issue_bin_q;
+   assign read_select   = register_read ? rd_slot_i : issue_slot_q;
+ 
+@@ -598,6 +640,13 @@
+   // Register read handshake
+   // --------------------------------------------------------------------------
+ 
++  assign slot_closed    = write_done_q && report_frame_q == track_base_q;
++  assign report_writing = data_done_q | add_done_q | write_done_q;
++  assign slot_busy      = track_valid_q && mon_run_i && aligned_i && !hold_i
++                       && track_slot == rd_slot_i && !report_writing;
++  assign report_busy    = (issue_done_q | report_writing) && report_slot_q == rd_slot_i;
++  assign read_blocked   = issue_read | slot_busy | report_busy;
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       read_state_q <= READ_IDLE;
+@@ -613,7 +662,7 @@
+         READ_WAIT: begin
+           if (!rd_req_i) begin
+             read_state_q <= READ_IDLE;
+-          end else if (!issue_read) begin
++          end else if (!read_blocked) begin
+             read_state_q <= READ_DATA;
+           end
+         end
 --- a/rtl/est.sv
 +++ b/rtl/est.sv
 @@ -48,6 +48,8 @@
@@ -138,7 +225,29 @@
  
    // accumulator read
    output logic                          acc_rd_req_o,
-@@ -118,6 +121,17 @@
+@@ -101,9 +104,13 @@
+   assign acc_done = acc_rd_req_o & acc_rd_ack_i;
+ 
+   // A request that falls before its access is done cancels the access.
++  // request_q outlasts a reset while the request stays high, so that an
++  // access performed before the reset is acknowledged after it with the word
++  // it returned and is not performed again. An ACC_DATA read still waiting
++  // for the accumulator is not yet performed, and is performed after the reset.
+   always_ff @(posedge clk) begin
+     if (rst) begin
+-      request_q    <= 1'b0;
++      request_q    <= request_q & request & ~acc_rd_req_o;
+       write_q      <= 1'b0;
+       integ_wr_o   <= 1'b0;
+       acc_rd_req_o <= 1'b0;
+@@ -113,11 +120,23 @@
+       write_q      <= start & xfer_write_i;
+       integ_wr_o   <= start & integ_write;
+       acc_rd_req_o <= request & ((start & acc_data_read) | (acc_rd_req_o & ~acc_rd_ack_i));
+-      xfer_ack_o   <= request & (xfer_ack_o | write_q | acc_done | (start & ~xfer_write_i & ~acc_data_read));
++      xfer_ack_o   <= request & (xfer_ack_o | write_q | acc_done | (start & ~xfer_write_i & ~acc_data_read)
++                                 | (request_q & ~acc_rd_req_o));
+     end
    end
  
    assign integ_wr_index_o = index;
@@ -156,7 +265,7 @@
    assign integ_wr_data_o  = xfer_wdata_i[INTEG_W-1:0];
  
    // --------------------------------------------------------------------------
-@@ -209,6 +223,8 @@
+@@ -209,6 +228,8 @@
    // Read multiplexer
    // --------------------------------------------------------------------------
  
@@ -165,7 +274,7 @@
    logic [31:0]     fixed_value;
    logic [2:0]      mask_index;
    logic [BINS-1:0] mask_tone;
-@@ -271,6 +287,8 @@
+@@ -271,6 +292,8 @@
        REG_ACC_ADDR[7:3]: begin
          if (index == REG_ACC_ADDR[2:0]) begin
            read_value = {22'd0, acc_address};
@@ -196,7 +305,33 @@
      .acc_rd_req_o     (acc_rd_req),
      .acc_rd_slot_o    (acc_rd_slot),
      .acc_rd_bin_o     (acc_rd_bin),
-@@ -455,6 +461,9 @@
+@@ -400,9 +406,16 @@
+   logic [FRAME_NUM_W-1:0] bin_frame_num;
+   logic                   bin_restart;
+ 
++  // The gate passes one edge after mon_run falls, and that edge clears the
++  // FFT, so that a frame inside it at a stop is dropped instead of finished
++  // after the next start.
++  logic fft_rst;
++
++  assign fft_rst = core_rst | ~mon_run;
++
+   fft u_fft (
+     .clk          (gclk_mon),
+-    .rst          (core_rst),
++    .rst          (fft_rst),
+     .z_valid_i    (z_valid),
+     .z_first_i    (z_first),
+     .z_re_i       (z_re),
+@@ -436,6 +449,7 @@
+     .rst                 (core_rst),
+     .scan_mode           (scan_mode),
+     .mon_run_i           (mon_run),
++    .aligned_i           (mon_aligned),
+     .hold_i              (loop_hold),
+     .slot_frames_i       (slot_frames),
+     .bin_valid_i         (bin_valid),
+@@ -455,6 +469,9 @@
      .restart_o           (mon_restart),
      .frames_o            (frames_accumulated),
      .skipped_o           (frames_skipped),
@@ -206,7 +341,7 @@
      .rd_req_i            (acc_rd_req),
      .rd_slot_i           (acc_rd_slot),
      .rd_bin_i            (acc_rd_bin),
-@@ -501,6 +510,8 @@
+@@ -501,6 +518,8 @@
      .bias_strobe_o       (bias_strobe),
      .period_busy_o       (period_active),
      .busy_o              (est_busy),
@@ -225,3 +360,21 @@
  
    localparam logic [31:0] ID_VALUE = 32'h5449_5100;
  
+--- a/rtl/tx_lane.sv
++++ b/rtl/tx_lane.sv
+@@ -56,8 +56,14 @@
+     .gclk_o   (lane_clk)
+   );
+ 
++  // The lane gate is held open in reset, so the launch flops clear at once
++  // while the pipeline ahead of them still holds data.
+   always_ff @(posedge lane_clk) begin
+-    dac_data_o <= {q_q[1], i_q[1], q_q[0], i_q[0]};
++    if (rst) begin
++      dac_data_o <= '0;
++    end else begin
++      dac_data_o <= {q_q[1], i_q[1], q_q[0], i_q[0]};
++    end
+   end
+ 
+   clock_forward u_fclk (
