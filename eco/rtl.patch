@@ -86,17 +86,19 @@
        restart_o <= frame_start & restart_i;
      end
    end
-@@ -283,15 +307,33 @@
+@@ -283,13 +307,33 @@
    end
  
    // A register read takes the read port in a cycle without an accumulator
 -  // read, so that both share one address and one data select.
-+  // read, so that both share one address and one data select. It also waits
-+  // while the addressed slot is open and its frames still arrive, and while
-+  // its last sums are still being written, so that it never returns a sum
-+  // from the middle of a slot. A slot that follows the previous one at once
-+  // writes its first sum 4 cycles after its first bin, and a read in the
-+  // cycles before that returns the complete sum of its previous instance.
++  // read, so that both share one address and one data select. Its result is
++  // kept only when the addressed slot is not open with frames arriving and
++  // none of its last sums is still being written, so that it never returns a
++  // sum from the middle of a slot. Otherwise the read is repeated, which
++  // keeps the slot check off the macros' enable paths. A slot that follows
++  // the previous one at once writes its first sum 4 cycles after its first
++  // bin, and a read in the cycles before that returns the complete sum of
++  // its previous instance.
 +  logic [3:0]              track_slot;
 +  logic                    report_writing;
 +  logic                    slot_busy;
@@ -117,12 +119,9 @@
 +  end
 +
    assign issue_read    = issue_valid_q & !issue_first_q;
--  assign register_read = read_state_q == READ_WAIT && rd_req_i && !issue_read;
-+  assign register_read = read_state_q == READ_WAIT && rd_req_i && !read_blocked;
+   assign register_read = read_state_q == READ_WAIT && rd_req_i && !issue_read;
    assign read_address  = register_read ? rd_bin_i : issue_bin_q;
-   assign read_select   = register_read ? rd_slot_i : issue_slot_q;
- 
-@@ -598,6 +640,13 @@
+@@ -598,6 +642,13 @@
    // Register read handshake
    // --------------------------------------------------------------------------
  
@@ -136,7 +135,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        read_state_q <= READ_IDLE;
-@@ -613,7 +662,7 @@
+@@ -613,7 +664,7 @@
          READ_WAIT: begin
            if (!rd_req_i) begin
              read_state_q <= READ_IDLE;

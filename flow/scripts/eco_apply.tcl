@@ -270,11 +270,25 @@ set is_new [dict create]
 foreach inst $added {
   dict set is_new [$inst getName] 1
 }
+# While slew and capacitance are repaired, only the held cells that drive a
+# net of the patch are held, because a buffer ahead of a held cell's input
+# pin needs that pin free. The held cells' own nets stay held, so the
+# repair cannot reach them otherwise. Setup repair then holds every cell of
+# the start.
 set held_insts {}
+set held_drivers {}
 foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
+  if {[dict exists $is_new [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend held_insts $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" \
+        && [dict exists $touched [[$iterm getNet] getName]]} {
+      $inst setDoNotTouch 1
+      lappend held_drivers $inst
+      break
+    }
   }
 }
 set held_nets {}
@@ -292,6 +306,9 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 line "before repair: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
 estimate_parasitics -placement
