@@ -1,5 +1,9 @@
 Release 1.2 testbench: the counters run for the clearing writes to
 PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
+The monitor, spectrum and reset_core runs also check a monitor stop
+against a frame in the FFT, ACC_DATA reads during a slot, the east pins
+in a core_clk reset and register transfers across one, and the monitor
+pause check takes a dropped frame's bins already added into account.
 
 --- a/tb/titlis_iqc_tb.sv
 +++ b/tb/titlis_iqc_tb.sv
@@ -15,15 +19,17 @@ PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
  
    localparam int SAMPLE_HISTORY = 32768;
    localparam int VECTOR_HISTORY = 4096;
-@@ -475,6 +477,7 @@
+@@ -475,7 +477,9 @@
    // ==========================================================================
  
    int access_start_cycle = 0;
 +  int access_start_cfg = 0;
    int access_ack_cycle = 0;
++  int access_ack_cfg = 0;
    int access_cycles_last = 0;
  
-@@ -488,6 +491,7 @@
+   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata, output logic [31:0] rdata, output bit done);
+@@ -488,6 +492,7 @@
      reg_wdata = wdata;
      reg_req = 1'b1;
      access_start_cycle = core_cycle;
@@ -31,7 +37,34 @@ PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
  
      // acknowledge
      waited = 0;
-@@ -1458,7 +1462,7 @@
+@@ -506,6 +511,7 @@
+     end while (!reg_ack);
+     rdata = reg_rdata;
+     access_ack_cycle = core_cycle;
++    access_ack_cfg = cfg_cycle;
+     access_cycles_last = access_ack_cycle - access_start_cycle;
+     reg_req = 1'b0;
+ 
+@@ -708,6 +714,18 @@
+     req_previous <= reg_req;
+   end
+ 
++  // Time of the last reg_ack rise and the cfg_clk period
++  real ack_rise_ns = 0.0;
++  real cfg_rise_ns = 0.0;
++  real cfg_period_ns = 8.0;
++
++  always @(posedge reg_ack) ack_rise_ns = $realtime;
++
++  always @(posedge cfg_clk) begin
++    if (cfg_rise_ns > 0.0) cfg_period_ns = $realtime - cfg_rise_ns;
++    cfg_rise_ns = $realtime;
++  end
++
+   // ==========================================================================
+   // Transmit frame grid and dither slots
+   // ==========================================================================
+@@ -1458,7 +1476,7 @@
      clear_history();
      mon_offset_ns = core_period_ns * (0.05 + 0.9 * $urandom_range(0, 1000) / 1000.0);
      cfg_start_ns = 8.0 * $urandom_range(1, 1000) / 1000.0;
@@ -40,7 +73,193 @@ PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
      watchdog_cycles = 200000;
      $display("test %s seed %0d core period %0.5f ns mon_clk delay %0.3f ns", test_name, seed, core_period_ns, mon_offset_ns);
      clocks_on = 1'b1;
-@@ -2503,7 +2507,7 @@
+@@ -2204,6 +2222,7 @@
+     frames_counters("monitor running", 1'b1);
+     monitor_stall();
+     monitor_pause();
++    monitor_stop();
+   endtask
+ 
+   // ==========================================================================
+@@ -2217,6 +2236,68 @@
+     monitor_start(6, "spectrum start");
+     calibrate_monitor("spectrum, D 24");
+     check_noise_sums(16, "spectrum of full-scale noise, D 24");
++    acc_reads_in_slot("spectrum reads of the arriving slot");
++  endtask
++
++  // ACC_DATA reads of the slot whose frames are arriving, requested at random
++  // points from just before its first frame's bins to about its last. Every
++  // instance of a slot sums the same four noise frames, so each read must
++  // return that sum, and a sum of its first one to three frames shows a read
++  // performed inside the slot.
++  localparam int SLOT_READS = 64;
++
++  task automatic acc_reads_in_slot(input string what);
++    logic [31:0] value;
++    int frame;
++    int slot;
++    int bin;
++    int point;
++    int expected;
++    int partial;
++    int frames_in;
++    int waited;
++    int waited_min;
++    int waited_max;
++    waited_min = 1 << 30;
++    waited_max = 0;
++    mon_mode = MON_NOISE;
++    set_ctrl(ctrl_mute, 1'b1, 1'b0);
++    wait_cycles(64 * 4 * 18 + mon_delay_cycles + 400);
++    for (int read = 0; read < SLOT_READS; read++) begin
++      bin = $urandom_range(0, 63);
++      point = $urandom_range(0, 351) - 32;
++
++      // first frame of a slot far enough ahead for the ACC_ADDR write
++      frame = floor_div(core_cycle + 120 - point - mon_base + 63, 64) - 1;
++      frame = frame + floor_mod(-frame, 4);
++      slot = slot_of_frame(frame);
++      expected = 0;
++      for (int j = 0; j < 4; j++) begin
++        expected += noise_power(frame + j, bin);
++      end
++      wr(ADDR_ACC_ADDR, (slot << 6) | bin);
++
++      // read requested point cycles after the first frame's samples end
++      while (core_cycle < mon_base + 64 * (frame + 1) + point) @(negedge core_clk);
++      rd(ADDR_ACC_DATA, value);
++      waited = access_ack_cfg - access_start_cfg - 1;
++      if (waited < waited_min) waited_min = waited;
++      if (waited > waited_max) waited_max = waited;
++      if (waited > 39) fail($sformatf("%s: ACC_DATA read acknowledged %0d cfg_clk cycles after reg_req, more than 39", what, waited));
++      if (value == expected) continue;
++      frames_in = 0;
++      partial = 0;
++      for (int count = 1; count < 4 && frames_in == 0; count++) begin
++        partial += noise_power(frame + count - 1, bin);
++        if (value == partial) frames_in = count;
++      end
++      if (frames_in > 0) begin
++        fail($sformatf("%s: read %0d cycles after the first frame of slot %0d returns bin %0d summed over %0d frames, 0x%08h, expected 0x%08h", what, point, slot, bin, frames_in, value, expected));
++      end else begin
++        fail($sformatf("%s: read %0d cycles after the first frame of slot %0d returns bin %0d as 0x%08h, expected 0x%08h", what, point, slot, bin, value, expected));
++      end
++    end
++    $display("%s: %0d reads acknowledged %0d to %0d cfg_clk cycles after reg_req was sampled", what, SLOT_READS, waited_min, waited_max);
+   endtask
+ 
+   // Waits for STATUS.period_active to rise, so that a period has just begun
+@@ -2281,12 +2362,11 @@
+   endtask
+ 
+   // The monitor stops for one register write close to the end of the last
+-  // frame of a period. A frame that is complete when the gate of the read side
+-  // and the FFT closes waits there and reaches the accumulator once the
+-  // monitor runs again, and a frame cut short is dropped, so the period is
+-  // valid exactly when its last slot holds all of its frames. The samples are
+-  // constant, which gives every whole frame the same bin 0 power wherever the
+-  // block cuts it.
++  // frame of a period. A frame that has not left the FFT is dropped, and its
++  // bins already added stay, so the period can be valid only when bin 0 of
++  // its last slot holds all of its frames, and is invalid when it holds
++  // fewer. The samples are constant, which gives every whole frame the same
++  // bin 0 power wherever the block cuts it.
+   localparam int PAUSE_TRIALS = 8;
+ 
+   task automatic monitor_pause();
+@@ -2336,8 +2416,8 @@
+       if (value % LEVEL_POWER != 0 || frames_added > slot_frames) begin
+         fail($sformatf("%s: bin 0 sum %0d of slot %0d is not the power of 0 to %0d whole frames", what, value, last_slot, slot_frames));
+       end else if (frames_added == slot_frames) begin
+-        if (updates_after != updates + 1 || invalid_after != invalid) begin
+-          fail($sformatf("%s: last slot holds all %0d frames, but PERIODS moved by %0d updates and %0d invalid", what, slot_frames, updates_after - updates, invalid_after - invalid));
++        if ((updates_after != updates + 1 || invalid_after != invalid) && (updates_after != updates || invalid_after != invalid + 1)) begin
++          fail($sformatf("%s: last slot holds all %0d frames in bin 0, but PERIODS moved by %0d updates and %0d invalid", what, slot_frames, updates_after - updates, invalid_after - invalid));
+         end
+       end else if (updates_after != updates || invalid_after != invalid + 1) begin
+         fail($sformatf("%s: last slot holds %0d of %0d frames, but PERIODS moved by %0d updates and %0d invalid", what, frames_added, slot_frames, updates_after - updates, invalid_after - invalid));
+@@ -2346,6 +2426,79 @@
+     end
+   endtask
+ 
++  // The monitor stops between the end of a frame's samples and the last of
++  // its bins, the frame being the third of a slot of four constant frames.
++  // The frame is dropped, so the slot's bin 0 sum and FRAMES read the same
++  // before and after the next start. Those reads end before a frame of the
++  // new alignment can be complete, D + 64 cycles after the start. Every
++  // third trial sets loop_hold with the stop and clears it before the start.
++  localparam int STOP_TRIALS = 8;
++
++  task automatic monitor_stop();
++    logic [31:0] sum_stopped;
++    logic [31:0] frames_stopped;
++    logic [31:0] sum_later;
++    logic [31:0] frames_later;
++    int frame;
++    int slot;
++    int frame_end;
++    int offset;
++    int start_request;
++    bit hold;
++    string what;
++
++    set_ctrl(ctrl_mute, 1'b0, 1'b1);
++    set_slot_frames(4);
++    set_mon_delay(63);
++    mon_mode = MON_LEVEL;
++    set_ctrl(ctrl_mute, 1'b1, 1'b0);
++    wait_aligned("before the monitor stops");
++    mon_base = core_release_cycle + grid_phase + mon_delay_cycles + delta_measured;
++
++    for (int trial = 0; trial < STOP_TRIALS; trial++) begin
++      hold = (trial % 3 == 2);
++      offset = 25 * trial - 4 + $urandom_range(0, 5);
++      what = $sformatf("monitor stop %0d", trial);
++      if (hold) what = {what, " with loop_hold"};
++      wait_cycles(mon_delay_cycles + 64 * 6);
++
++      // third frame of the first slot that leaves time for the request
++      frame = floor_div(core_cycle + 20 - offset - mon_base + 63, 64) - 1;
++      frame = frame + floor_mod(2 - frame, 4);
++      slot = slot_of_frame(frame);
++      frame_end = mon_base + 64 * (frame + 1);
++
++      // stop, then the slot's sum once everything has settled
++      while (core_cycle < frame_end + offset) @(negedge core_clk);
++      set_ctrl(ctrl_mute, 1'b0, hold);
++      $display("%s: stop performed %0d to %0d cycles after the samples of frame %0d ended", what, access_start_cycle - frame_end, access_ack_cycle - frame_end, frame);
++      wait_cycles(600);
++      acc_read(slot, 0, sum_stopped);
++      rd(ADDR_FRAMES, frames_stopped);
++
++      // loops released with the monitor still stopped
++      if (hold) begin
++        set_ctrl(ctrl_mute, 1'b0, 1'b0);
++        wait_cycles(300);
++        rd(ADDR_ACC_DATA, sum_later);
++        rd(ADDR_FRAMES, frames_later);
++        if (sum_later != sum_stopped) fail($sformatf("%s: slot %0d bin 0 sum moves from 0x%08h to 0x%08h when the loops are released", what, slot, sum_stopped, sum_later));
++        if (frames_later != frames_stopped) fail($sformatf("%s: FRAMES moves from 0x%08h to 0x%08h when the loops are released", what, frames_stopped, frames_later));
++      end
++
++      // start, reads before any frame of the new alignment is complete
++      set_ctrl(ctrl_mute, 1'b1, 1'b0);
++      start_request = access_start_cycle;
++      rd(ADDR_ACC_DATA, sum_later);
++      rd(ADDR_FRAMES, frames_later);
++      if (access_ack_cycle >= start_request + mon_delay_cycles + 64) begin
++        fail($sformatf("bench: %s reads end %0d cycles after the start request, later than D + 64", what, access_ack_cycle - start_request));
++      end
++      if (sum_later != sum_stopped) fail($sformatf("%s: slot %0d bin 0 sum 0x%08h after the stop, 0x%08h after the next start", what, slot, sum_stopped, sum_later));
++      if (frames_later != frames_stopped) fail($sformatf("%s: FRAMES 0x%08h after the stop, 0x%08h after the next start", what, frames_stopped, frames_later));
++    end
++  endtask
++
+   // ==========================================================================
+   // Test: loop
+   // ==========================================================================
+@@ -2503,7 +2656,7 @@
      if (address >= 8'h10 && address <= 8'h1B) return 1'b1;
      if (address >= 8'h20 && address <= 8'h25) return 1'b1;
      if (address >= 8'h28 && address < 8'h28 + ntaps) return 1'b1;
@@ -49,7 +268,7 @@ PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
      return 1'b0;
    endfunction
  
-@@ -2515,6 +2519,7 @@
+@@ -2515,6 +2668,7 @@
      int durations_max;
      int durations_min;
      int unmapped [];
@@ -57,7 +276,7 @@ PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
      watchdog_cycles = 80000;
  
      // reset values
-@@ -2523,7 +2528,7 @@
+@@ -2523,7 +2677,7 @@
      if (data[0] != 1'b1) fail("regs: STATUS.tx_parked not set while muted after reset");
  
      // unmapped addresses
@@ -66,7 +285,7 @@ PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
      foreach (unmapped[u]) begin
        rd_expect(unmapped[u], 0, "regs: unmapped address");
      end
-@@ -2561,12 +2566,15 @@
+@@ -2561,12 +2715,15 @@
      rd_expect(ADDR_CTRL, 32'h4, "regs: CTRL read back with unused bits set");
      set_ctrl(1'b1, 1'b0, 1'b1);
  
@@ -85,7 +304,191 @@ PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
      rd_expect(ADDR_FRAMES, 0, "regs: FRAMES after a write");
      wr(ADDR_STATUS, 32'hFFFF_FFFF);
      rd(ADDR_STATUS, data);
-@@ -3023,6 +3031,508 @@
+@@ -2673,6 +2830,156 @@
+     end
+   endtask
+ 
++  // core_rst_n falls at a random point of a cycle while random vectors
++  // leave and stays low for 8 to 18 cycles. Counting the cycle of the fall
++  // as 0, the synchronized reset acts from cycle 3 or 4, so every lane
++  // carries zeros from cycle 5 until it parks, and dac_fclk runs on while
++  // the reset lasts.
++  localparam int EAST_TRIALS = 12;
++
++  int east_zero_first = 1 << 30;
++  int east_zero_last = -1;
++
++  task automatic east_pins_in_core_reset(input int trial);
++    int fall;
++    int length;
++    int release_cycle;
++    int index;
++    int zero_from [4];
++    int data_first [4];
++    int data_last [4];
++    logic [31:0] data_word [4];
++    real fall_ns;
++    bit data_before;
++    logic [31:0] word;
++    string data_text;
++    string what;
++    what = $sformatf("reset_core: east pins, trial %0d", trial);
++    set_ctrl(1'b0, 1'b0, 1'b1);
++    tx_valid_percent = 100;
++    tx_mode = TX_RANDOM;
++    wait_cycles(24 + $urandom_range(0, 40));
++
++    // fall inside a cycle, release on a falling edge 8 to 18 cycles later
++    @(posedge core_clk);
++    #(core_period_ns * (0.05 + 0.9 * $urandom_range(0, 1000) / 1000.0));
++    fall = core_cycle;
++    fall_ns = $realtime;
++    core_reset_start();
++    length = $urandom_range(8, 17);
++    while ($realtime < fall_ns + core_period_ns * length) @(negedge core_clk);
++    core_reset_end();
++    release_cycle = core_cycle;
++    wait_cycles(24);
++
++    // every bit of every lane, cycle by cycle
++    data_before = 1'b0;
++    for (int g = 0; g < 4; g++) begin
++      zero_from[g] = -1;
++      data_last[g] = -1;
++    end
++    for (int cycle = fall; cycle <= release_cycle + 20; cycle++) begin
++      index = cycle % VECTOR_HISTORY;
++      for (int g = 0; g < 4; g++) begin
++        word = {out_q[index][2 * g + 1][7:0], out_i[index][2 * g + 1][7:0], out_q[index][2 * g][7:0], out_i[index][2 * g][7:0]};
++        if (word != 0 && cycle - fall < 4) data_before = 1'b1;
++        if (word != 0 && cycle - fall >= 5) begin
++          if (data_last[g] < 0) begin
++            data_first[g] = cycle - fall;
++            data_word[g] = word;
++          end
++          data_last[g] = cycle - fall;
++        end
++        if (word != 0) zero_from[g] = -1;
++        else if (zero_from[g] < 0) zero_from[g] = cycle - fall;
++      end
++      if (cycle > fall && cycle < release_cycle + 3 && !out_live[index]) begin
++        fail($sformatf("%s: dac_fclk stops in cycle %0d after core_rst_n fell, released in cycle %0d", what, cycle - fall, release_cycle - fall));
++      end
++    end
++    if (!data_before) fail($sformatf("bench: %s: no transmit data at the east pins before the reset", what));
++    data_text = "";
++    for (int g = 0; g < 4; g++) begin
++      if (data_last[g] >= 0) data_text = {data_text, $sformatf(" dac_data%0d 0x%08h in cycle %0d, not zero until cycle %0d,", g, data_word[g], data_first[g], data_last[g])};
++      if (zero_from[g] < east_zero_first) east_zero_first = zero_from[g];
++      if (zero_from[g] > east_zero_last) east_zero_last = zero_from[g];
++    end
++    if (data_text != "") fail($sformatf("%s: lanes carry data after cycle 4 of a core_clk reset:%s released in cycle %0d", what, data_text, release_cycle - fall));
++  endtask
++
++  // A write of ACC_ADDR or a read of TONE_MASK_0 meets a core_clk reset of
++  // minimum length that falls offset cycles after reg_req rises. The
++  // transfer is either performed before the reset and undone by it (A: the
++  // old word returned, the reset value left), or performed once after it
++  // (B: the reset value returned, a write's word left). reg_ack may rise in
++  // the first two cfg_clk cycles of the synchronized reset only with A, from
++  // a core acknowledge given before the reset, and never later in it.
++  localparam int TRANSFER_OFFSETS = 56;
++
++  int transfers_before = 0;
++  int transfers_after = 0;
++  int transfers_ack_in_reset = 0;
++
++  task automatic transfer_across_core_reset(input int offset, input bit write);
++    logic [7:0] address;
++    logic [31:0] old_word;
++    logic [31:0] new_word;
++    logic [31:0] data;
++    logic [31:0] after;
++    real fall_ns;
++    real release_ns;
++    real ack_ns;
++    bit done;
++    bit undone;
++    bit performed_after;
++    bit in_reset;
++    bit early;
++    string what;
++    address = write ? ADDR_ACC_ADDR : ADDR_TONE_MASK;
++    old_word = write ? $urandom_range(1, 1022) : ($urandom() | 32'h1);
++    new_word = write ? (~old_word & 32'h3FF) : 0;
++    if (write) what = $sformatf("reset_core: write to 0x%02h with a core_clk reset %0d cycles after reg_req", address, offset);
++    else what = $sformatf("reset_core: read of 0x%02h with a core_clk reset %0d cycles after reg_req", address, offset);
++    wr(address, old_word);
++    fall_ns = 0.0;
++    release_ns = 0.0;
++    fork
++      reg_access(write, address, new_word, data, done);
++      begin
++        @(negedge cfg_clk);
++        wait_cycles(offset);
++        fall_ns = $realtime;
++        core_reset_start();
++        repeat (RESET_MINIMUM) @(negedge core_clk);
++        release_ns = $realtime;
++        core_reset_end();
++      end
++    join
++    ack_ns = ack_rise_ns;
++    if (!done) begin
++      fail($sformatf("%s: the transfer does not complete", what));
++      return;
++    end
++    rd(address, after);
++
++    // outcome, and reg_ack against the synchronized reset
++    undone = (data == old_word && after == 0);
++    performed_after = (data == 0 && after == new_word);
++    in_reset = (ack_ns > fall_ns + 2.5 * core_period_ns && ack_ns <= release_ns + 2.5 * core_period_ns);
++    early = in_reset && ack_ns <= fall_ns + 3.5 * core_period_ns + 2.0 * cfg_period_ns + 0.01;
++    if (undone) transfers_before++;
++    if (performed_after) transfers_after++;
++    if (in_reset) transfers_ack_in_reset++;
++    if (!undone && !performed_after) begin
++      fail($sformatf("%s: returns 0x%08h and leaves 0x%08h, old word 0x%08h, written 0x%08h", what, data, after, old_word, new_word));
++    end
++    if (in_reset && !early) begin
++      fail($sformatf("%s: reg_ack rises %0.1f ns after core_rst_n fell, while core_clk is in reset", what, ack_ns - fall_ns));
++    end else if (early && !undone) begin
++      fail($sformatf("%s: reg_ack rises %0.1f ns after core_rst_n fell, in the reset, returning 0x%08h and not the old word 0x%08h", what, ack_ns - fall_ns, data, old_word));
++    end
++  endtask
++
+   task automatic traffic_config(input int frames);
+     set_slot_frames(frames);
+     set_mon_delay(10);
+@@ -2708,6 +3015,12 @@
+     if (dac_data0 != 0 || dac_data1 != 0 || dac_data2 != 0 || dac_data3 != 0) fail("reset_core: east pins not zero after reset");
+     check_reset_values("reset_core after a reset in mid-traffic");
+ 
++    // east pins at every point of a cycle
++    for (int trial = 0; trial < EAST_TRIALS; trial++) begin
++      east_pins_in_core_reset(trial);
++    end
++    $display("reset_core: lanes carry zeros from cycle %0d to %0d after core_rst_n fell, over %0d resets", east_zero_first, east_zero_last, EAST_TRIALS);
++
+     // access in the first cfg_clk cycle after the reset ends, the release
+     // moving one core cycle against cfg_clk each time
+     for (int lead = 0; lead < 9; lead++) begin
+@@ -2738,6 +3051,13 @@
+       core_reset_in_transfer(offset, offset % 2 == 0);
+     end
+ 
++    // documented outcome of a transfer for a core_clk reset at every cycle
++    for (int offset = 0; offset < TRANSFER_OFFSETS; offset++) begin
++      transfer_across_core_reset(offset, 1'b1);
++      transfer_across_core_reset(offset, 1'b0);
++    end
++    $display("reset_core: %0d transfers across a core_clk reset, %0d performed before it, %0d after it, %0d with reg_ack in the reset", 2 * TRANSFER_OFFSETS, transfers_before, transfers_after, transfers_ack_in_reset);
++
+     // every cycle of a frame transfer, monitor running
+     for (int offset = 0; offset < 64; offset += 5) begin
+       set_ctrl(1'b1, 1'b1, 1'b0);
+@@ -3023,6 +3343,508 @@
    endtask
  
    // ==========================================================================
@@ -594,7 +997,7 @@ PERIODS and FRAMES and for REVISION, and the regs run adapted to them.
    // Run
    // ==========================================================================
  
-@@ -3039,6 +3549,7 @@
+@@ -3039,6 +3861,7 @@
        "reset_core": test_reset_core();
        "reset_mon":  test_reset_mon();
        "reset_cfg":  test_reset_cfg();
