@@ -10,8 +10,8 @@
 # without touching a wire. In one view a session (ECO_VIEW), with extracted
 # parasitics, the worst path is taken while it misses ECO_VT_MARGIN, and
 # every new gate (eco.*) on it that is not yet SL is swapped to SL. Release
-# cells are never changed. A view whose setup still misses, or whose hold
-# misses, fails the stage.
+# cells change only as drivers of a slew miss below. A view whose setup
+# still misses, or whose hold misses, fails the stage.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_views.tcl]
@@ -91,6 +91,70 @@ while {[eco_worst max] < $margin} {
     break
   }
 }
+
+# A pin over its slew limit, on wires that the patch changed, has its net's
+# driver swapped to the next faster flavor, which keeps every wire as well.
+# Run r16's first sign-off found one: a lane flop's QN, which had driven a
+# swept inverter beside it, reached its new gate 326 ps slow at SS.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach row [split $text \n] {
+    if {[string match "*VIOLATED*" $row]} {
+      lappend pins [lindex $row 0]
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "read [llength $pins] slew violations, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+proc next_flavor {master} {
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} {
+    return $twin
+  }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+    return $twin
+  }
+  return ""
+}
+
+set slew_swaps 0
+for {set round 0} {[llength [set violators [slew_violators]]] > 0} {incr round} {
+  if {$round > 20} {
+    error "slew misses left after 20 rounds: [join $violators {, }]"
+  }
+  foreach name $violators {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set patched [string match eco.* [$inst getName]]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[string match eco.* [get_full_name [get_cells -of_objects $load]]]} {
+        set patched 1
+      }
+    }
+    if {!$patched} {
+      error "slew miss at $name on a net that the patch leaves alone"
+    }
+    set from [[$inst getMaster] getName]
+    set twin [next_flavor $from]
+    if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} {
+      error "slew miss at $name: no faster flavor of $from on [$inst getName]"
+    }
+    if {![replace_cell $cell $twin]} {
+      error "replace_cell refused $twin on [$inst getName]"
+    }
+    line [format "  swapped  %s %s to %s (slew at %s)" [$inst getName] $from $twin $name]
+    incr slew_swaps
+  }
+}
+line "  slew     $slew_swaps drivers swapped"
 
 set setup_after [eco_worst max]
 set hold_after  [eco_worst min]
