@@ -506,8 +506,9 @@ a transfer while the logic behind it is in reset. A core_clk reset clears
 the control and state registers and the lane launch flops, so dac_data
 carry zeros in reset. The other pipeline data registers (the filter and
 lane pipeline before the launch flops, the FFT data path and the
-returned-word register of the register file) are not cleared. The outcomes
-are listed below.
+returned-word register of the register file) are not cleared, and the
+core side's record of a performed register request outlasts the reset
+while the request stays high. The outcomes are listed below.
 
 .. list-table::
    :header-rows: 1

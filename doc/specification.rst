@@ -655,7 +655,9 @@ cfg_rst_n      8 cfg_clk         reg_ack low, forwarded request withdrawn,
 
 A core_clk reset does not clear the other pipeline data registers: the
 filter and lane pipeline before the launch flops, the FFT data path and the
-returned-word register of the register file. The minimum length covers the
+returned-word register of the register file. The core side's record of a
+performed register request outlasts it while the request stays high
+(section 9.1). The minimum length covers the
 three synchronizer stages, the gate enable flop and two more cycles. A reset
 of one domain leaves the others running.
 
