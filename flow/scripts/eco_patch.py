@@ -212,10 +212,11 @@ def write_cones(stream, module, netlist, ends, names, leaf_ports):
     # Nets and gates take the module's name, so that only ports pair up.
     prefix = module + "."
     cells, leaves = netlist.cone([ends[name] for name in names])
-    ports = [f"leaf_{i}" for i in range(len(leaf_ports))] + [f"end_{i}" for i in range(len(names))]
+    ports = [f"leaf_{i}" for i in range(len(leaf_ports))] + ["apart"] + [f"end_{i}" for i in range(len(names))]
     stream.write(f"module {module} ({', '.join(ports)});\n")
     for i in range(len(leaf_ports)):
         stream.write(f"  input leaf_{i};\n")
+    stream.write("  input apart;\n")
     for i in range(len(names)):
         stream.write(f"  output end_{i};\n")
     nets = set()
@@ -225,8 +226,12 @@ def write_cones(stream, module, netlist, ends, names, leaf_ports):
         stream.write(f"  wire {escape(net, prefix)};\n")
     for net, kind in leaves.items():
         stream.write(f"  assign {escape(net, prefix)} = leaf_{leaf_ports[kind]};\n")
+    # An endpoint's net can lie inside another endpoint's cone. Its $equiv
+    # would then hand the release's value to that cone and hide a change
+    # there (run r16: 10 FFT control flops). The XOR with a shared input
+    # keeps each end apart from the net that it watches.
     for i, name in enumerate(names):
-        stream.write(f"  assign end_{i} = {escape(ends[name], prefix)};\n")
+        stream.write(f"  assign end_{i} = {escape(ends[name], prefix)} ^ apart;\n")
     for n, (cell, (master, pins)) in enumerate(sorted(cells.items())):
         pairs = ", ".join(f".{p}({escape(v, prefix)})" for p, v in sorted(pins.items()))
         stream.write(f"  {master} {prefix}g{n} ({pairs});\n")
