@@ -5,10 +5,10 @@ TITLIS-IQC release notes
 1 Release 1.2, in preparation
 =============================
 
-Release 1.2 adds one function for software and changes nothing else. From
-release 1.2, a write of any value to PERIODS (0x06) or FRAMES (0x07)
-returns the register's counts, as every write returns its word, and takes
-exactly those counts off both halves, so the returned word and later
+Release 1.2 adds one function for software and mends four faults at the
+ports. From release 1.2, a write of any value to PERIODS (0x06) or FRAMES
+(0x07) returns the register's counts, as every write returns its word, and
+takes exactly those counts off both halves, so the returned word and later
 readings count every event once. REVISION (0x32) reads 1, where releases
 1.0 and 1.1 read 0. ID is unchanged at 0x5449_5104. Software that wrote
 0x06 or 0x07 on release 1.1, where such writes were ignored, now clears
@@ -17,68 +17,66 @@ function, and the TITLIS-IQC integration notes, section 4, what changes
 for software. The change was reviewed before its RTL was written
 (TITLIS-IQC design review, section 3).
 
+The four faults are cases in which releases 1.0 and 1.1 break a rule of the
+specification or the interface with legal input. Release 1.2 gives the
+outcome that the documents state:
+
+============================  ==============================================  ==========================================
+Case                          Release 1.1                                     Release 1.2
+============================  ==============================================  ==========================================
+Monitor stop against a frame  The frame waits in the FFT and is added after   The frame is dropped, and only its bins
+inside the FFT                the next start under its old label, and         that left the FFT before the stop stay
+                              FRAMES counts it                                added (interface, section 8.3)
+ACC_DATA read while the       The read can be performed in the slot's first   The read never returns part of a slot,
+addressed slot's frames       frame or between frames and return the sum of   and waits at most one slot (interface,
+arrive                        part of the slot                                section 8.1)
+core_rst_n during transmit    dac_data carry the vectors left in the          dac_data carry zeros from the first
+                              pipeline until cycle 8 to 10 after the pin      cycle after the synchronized reset
+                              falls                                           asserts (interface, section 3)
+core_rst_n during a register  A transfer acknowledged by the core before the  The access is undone and returns its own
+transfer                      reset can return the reset state's word with    word, and is not performed again
+                              its write lost                                  (specification, section 9.1)
+============================  ==============================================  ==========================================
+
+reg_ack can still rise in the first two cfg_clk cycles of a core_clk
+reset, for an access that the core side acknowledged before it, because a
+reset of the minimum length is shorter than one cfg_clk cycle. It then
+returns the word from before the access.
+
 Release 1.2 is made as an ECO on release 1.1's routed database. The RTL,
 bench and flow of release 1.1 stay as they are, the RTL and bench changes
-are the patches in ``eco/``, and ``make eco`` brings the changed logic
-into r08's final database. The ECO has its own sign-off configuration,
+are the patches in ``eco/``, and ``make eco`` brings the changed logic into
+the release's final database. The ECO has its own sign-off configuration,
 ``signoff/titlis_iqc_eco.toml``, with the same limits, a [frozen] table
 that keeps ports, pins, pin order, outline, clock tree and placement, and
 two goals on the size of the change, derived from the patch before it is
-routed. 66 register inputs change: the 64 counter bits, each of which
-chooses between its increment and the 0-or-1 count that a clear leaves,
-the accumulator gate's enable, and bit 0 of the read word. Their cones
-take 291 gates, and the goal allows 320 cells added, a tenth more for the
-buffers of the apply step's repair. The routed nets are the 514 whose pins
-the patch changes and the 261 whose wires pass over new gates on M1 and
-M2 (run r12), and the goal allows 970 rerouted, a quarter more for held
-neighbours that the router moves.
+routed. 413 register inputs change: the 64 counter bits of the clearing
+writes, 214 FFT control flops, 128 lane launch flops, the accumulator's
+read state and open slot flag, the register port's request and acknowledge
+flops, the accumulator gate's enable and one read word bit. Their cones
+take 809 gates, the apply step's repair adds 166 cells, and the goal
+allows 1,070 cells added. The routed nets are the 1,829 whose pins the
+patch changes and the 722 that the sweep removes, and the goal allows
+2,810 rerouted, a tenth more for held neighbours that the router moves.
 
-The clear's first RTL subtracted the returned word from each counter, and
-its timing missed by 876 ps at SS (run r12, build a). The clear now takes
-the 0-or-1 count from bit 0, which rests on two facts of the design that
-the TITLIS-IQC design review, section 3, states.
-
-The routed round went through runs r11 to r14. Runs r12 and r13 routed the
-patch's nets with every other wire held as special wires and then gave
-the routed nets and about 5,300 held neighbours back to the router; the
-router does not judge corner spacing against special wires, and giving the
-held nets back moved the fault from net to net and moved 350 to 390 held
-wires, so the goal nets_rerouted (1,327 in r13) was missed. Run r14 holds
-every wire that the patch does not change, gives back only the held nets
-that a violation names (14), and ends the corner spacing pairs between a
-routed and a held wire by extending the routed wire's line end along its
-track just past the held wire's end (174 line ends), which leaves the two
-in a parallel run at minimum spacing (TITLIS-IQC runs, run r14). The goal
-was derived before the sweep's 208 removed nets were known to count; r14
-meets it as derived, 736 rerouted against at most 970, with 297 cells
-added against at most 320.
-
-Run r14, built in the working repository with the scripts of commit
-d0e4794 from run r12's patch stage, gives ``SIGNOFF PASS titlis_iqc_eco:
-29 passed; not applicable: antenna, rebuilt, levels, faults, record`` with
-``--record``: setup +13.3 ps at func SS (release 1.1: +20.2 ps), +49.5 ps
-at shift SS (+146.3 ps), hold +9.6 ps at FF (unchanged), 0 router
-violations, DRC and LVS pass, IR drop 1.06%, 89.8 mW. The [frozen] check
-keeps ports, pins, pin order, outline, clock tree and placement, with 297
-cells added, 208 removed (each listed, with its reason), 0 moved and 736
-nets rerouted. Every own check passes on the ECO's final database: core_clk
-insertion 281.5 ps and skew 73.5 ps, the east window at SS (−17.1 to
-+18.5 ps) and FF (−9.2 to +8.1 ps), placed cells 1.02 times the plan,
-SLVT 5.0%, idle power 5.65%, scan shift through all ten chains, and
-the four-state reset check on the patched RTL.
-
-``signoff run signoff/titlis_iqc_eco.toml --release`` on the same build
-gives ``SIGNOFF PASS titlis_iqc_eco: 30 passed; not applicable: antenna,
-rebuilt, levels, faults``. Release 1.2's hand-off views are generated from
-r14's final database into ``views/release_1_2`` (``make eco_views``), and
-the check of their abstract (``make eco_views_check``) passes all 132
-comparisons within 0.7 ps of flat timing, and its self-test rejects the
-abstract of an altered netlist as it must.
+Run r16 rebuilt release 1.1 in a clean clone, whose sign-off and own
+checks passed with run r10's figures, and made the ECO on it with the
+scripts of commit 6b4d182 (TITLIS-IQC runs, run r16). Its ECO sign-off
+ended ``SIGNOFF FAIL titlis_iqc_eco: 26 passed; failed: equiv, rtl,
+routing``. Setup is +18.3 ps at func SS and +46.8 ps at shift SS, hold
++8.3 ps at FF, IR drop 1.06%, with 975 cells added, 722 removed, 1 resized
+(a lane flop swapped to LVT for slew), 0 moved and 2,612 nets rerouted.
+The equivalence checks find 10 FFT control registers that the patch left
+with release 1.1's logic, so in that layout a monitor stop does not clear
+them. The patch script now finds them (commit d00262d), and the ECO must be
+made again from its patch stage. The routing check finds one M2 corner
+spacing pair at one of those registers' own pins. Release 1.2's hand-off
+views in ``views/release_1_2`` are still those of the ECO before the four
+mends (run r14).
 
 Release 1.2 is not yet made: one uninterrupted ``make signoff`` of both
 configurations in a clean clone, with ``--release`` on both, is still to
-be run, since r14 was built in the working repository from r12's patch
-stage.
+be run, since r16 took the ECO's commits into its clone as they landed.
 
 2 Release 1.1
 =============
@@ -177,13 +175,6 @@ East data to fclk, FF              ±20 ps          −9.2 to +8.1 ps          �
 6 Open items
 ============
 
-- The ECO stage's routed round does not yet route. The stage times
-  the routed design in sign-off's four views and agrees with sign-off to
-  0.1 ps in each (run r08), but a round that keeps the untouched wires
-  stopped twice with the router's DRT-1231 on untouched register pins that
-  lie on the edge of a router work area, after 67 violations at its second
-  iteration (``runs/r08_release.rst``, section 7). The stage passes the
-  database on unchanged when no view misses, as on r08.
 - The mon_capture mutant survives. Its equivalence proof ends undecided.
 - The timing abstract shipped with release 1.1 missed its check on five
   port groups, reading input setup and output hold up to 8.9 ps better than

@@ -42,6 +42,10 @@ r14    d0e4794     4      GDS        +13.3     0         +9.6      0      76,533
                                                                                         checks pass
 r15    87936f6     4      GDS        +28.3     0         +7.3      0      76,533        release 1.2 ECO on r10's
                                                                                         database: sign-off passes
+r16    6b4d182     4      GDS        +18.3     0         +8.3      0      76,697        release 1.2 ECO with the
+                                                                                        four port mends, clean
+                                                                                        clone: sign-off fails
+                                                                                        (equiv, rtl, routing)
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 
 The r03 slack figures are sign-off's, with extracted parasitics, over both
@@ -81,4 +85,6 @@ from r12's patch stage, in the working repository), whose placed cells are
 r13's; its record gives the router's lines of each stage and the own
 checks on its final database. The r15 figures are sign-off's for the same
 ECO made in a clean clone on run r10's rebuilt release database
-(``r15_eco_r10.rst``).
+(``r15_eco_r10.rst``). The r16 figures are sign-off's for the ECO with the four port mends,
+made in a clean clone on its own rebuild of release 1.1, which gave r10's
+figures (``r16_eco.rst``).
