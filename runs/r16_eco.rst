@@ -214,9 +214,10 @@ kept, since the database fails sign-off. ``views/release_1_2`` still
 holds run r14's views.
 
 Of the own checks on the ECO's final database (``make eco_checks``),
-scan shift through all ten chains passed. The idle power, four-state
-reset, clock, east window and cell checks had not ended when this record
-was written, and ``make eco_timing`` had not run.
+scan shift through all ten chains and idle power (5.61% of full load at
+SS, limit 15%) passed. The four-state reset, clock, east window and cell
+checks had not ended when this record was written, and ``make eco_timing``
+had not run.
 
 7 Not done
 ==========
