@@ -214,10 +214,11 @@ kept, since the database fails sign-off. ``views/release_1_2`` still
 holds run r14's views.
 
 Of the own checks on the ECO's final database (``make eco_checks``),
-scan shift through all ten chains and idle power (5.61% of full load at
-SS, limit 15%) passed. The four-state reset, clock, east window and cell
-checks had not ended when this record was written, and ``make eco_timing``
-had not run.
+every check passed: core_clk insertion 283.2 ps and skew 75.3 ps, the east
+window at SS (−17.1 to +18.5 ps) and FF (−9.2 to +7.9 ps), cells, scan
+shift through all ten chains, idle power (5.61% of full load at SS) and the
+four-state reset check on the patched RTL. ``make eco_timing`` had not
+ended when this record was written.
 
 7 Not done
 ==========
