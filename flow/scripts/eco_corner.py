@@ -17,9 +17,9 @@
 # changed net's line end along its track, just past the held wire's end,
 # gives the two wires a parallel run at minimum spacing, which the rules
 # allow, and no corner faces the other. The extension is made only where
-# no other net's shape lies in the new end's end-of-line window, within the
-# end-to-end spacing ahead of it, or in its end-of-line keepout, and within
-# minimum spacing of the extension itself.
+# no other net's or cell's shape lies in the new end's end-of-line window,
+# within the end-to-end spacing ahead of it, or in its end-of-line keepout,
+# and within minimum spacing of the extension itself.
 #
 # Changed nets are those whose wires differ from the start database's, the
 # others are held. After the extensions every changed net's convex corners
@@ -95,7 +95,65 @@ for net in block.getNets():
                 if not sbox.isVia() and sbox.getTechLayer().getName().startswith("M"):
                     file_box(None, sbox.getTechLayer().getName(),
                              (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()))
-line(f"corner stage: {len(changed)} nets whose wires differ from the start database's")
+# Cells' shapes on the routing layers: a pin's shapes belong to its net,
+# an obstruction to "inst:" and the cell's name. The router judges them
+# against the wires that it draws, but not against the extensions below
+# (run r16: an extension ended 18 nm from a flop's M2 shapes and left a
+# corner spacing pair at sign-off). The extensions keep their spacings to
+# them, and a corner of an extension must not face one of theirs.
+master_layers = {}
+cell_boxes = {}
+# mirror in x and in y of each orientation that rows give
+MIRRORS = {"R0": (False, False), "MX": (False, True), "MY": (True, False), "R180": (True, True)}
+cell_shapes = 0
+
+
+def box_of(geometry):
+    return (geometry.xMin(), geometry.yMin(), geometry.xMax(), geometry.yMax())
+
+
+def master_boxes(master):
+    if master.getName() not in master_layers:
+        items = []
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                for geometry in mpin.getGeometry():
+                    layer = geometry.getTechLayer()
+                    if layer is not None and layer.getName() in RULES:
+                        items.append((mterm.getName(), layer.getName(), box_of(geometry)))
+        for geometry in master.getObstructions():
+            layer = geometry.getTechLayer()
+            if layer is not None and layer.getName() in RULES:
+                items.append((None, layer.getName(), box_of(geometry)))
+        master_layers[master.getName()] = items
+    return master_layers[master.getName()]
+
+
+for inst in block.getInsts():
+    items = master_boxes(inst.getMaster())
+    if not items:
+        continue
+    orient = inst.getOrient()
+    if orient not in MIRRORS:
+        sys.exit(f"cell {inst.getName()} has orientation {orient}, which the corner stage does not place")
+    flip_x, flip_y = MIRRORS[orient]
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    origin = inst.getBBox()
+    for term, layer, box in items:
+        xs = sorted(width - x if flip_x else x for x in (box[0], box[2]))
+        ys = sorted(height - y if flip_y else y for y in (box[1], box[3]))
+        rect = (origin.xMin() + xs[0], origin.yMin() + ys[0], origin.xMin() + xs[1], origin.yMin() + ys[1])
+        owner = f"inst:{inst.getName()}"
+        if term is not None:
+            net = inst.findITerm(term).getNet()
+            owner = net.getName() if net is not None else f"{owner}/{term}"
+        cell_box = rect
+        cell_boxes.setdefault(owner, {}).setdefault(layer, []).append(cell_box)
+        file_box(owner, layer, cell_box)
+        cell_shapes += 1
+line(f"corner stage: {len(changed)} nets whose wires differ from the start database's, "
+     f"{cell_shapes} cell shapes on the routing layers")
 
 
 def near(layer, x1, y1, x2, y2):
@@ -114,8 +172,12 @@ corner_cache = {}
 def corners_of(name, layer):
     key = (name, layer)
     if key not in corner_cache:
-        corner_cache[key] = [(c, b) for _, c, b in convex_corners({layer: boxes[name].get(layer, [])})]
+        corner_cache[key] = [(c, b) for _, c, b in convex_corners({layer: boxes.get(name, {}).get(layer, [])})]
     return corner_cache[key]
+
+
+def cell_corners_of(owner, layer):
+    return [c for _, c, _ in convex_corners({layer: cell_boxes.get(owner, {}).get(layer, [])})]
 
 
 # Pairs of a changed net's corner and a held net's facing corner. Pairs of
@@ -142,6 +204,11 @@ def pairs():
                         if facing(layer, c, o) and (other not in changed_set or (layer, c[:2]) in extended_corners
                                                     or (layer, o[:2]) in extended_corners):
                             found.append((layer, name, o, ob, other, c))
+                if (layer, o[:2]) in extended_corners:
+                    for other in sorted(others):
+                        for c in cell_corners_of(other, layer):
+                            if facing(layer, c, o):
+                                found.append((layer, name, o, ob, other, c))
     return found
 
 
