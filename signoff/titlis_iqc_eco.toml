@@ -18,13 +18,13 @@ gds   = "build/eco/flow/6_final.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# The except list is the 722 gates of the old cones that the ECO's sweep
+# The except list is the 745 gates of the old cones that the ECO's sweep
 # removes, as eco_apply.tcl reports them (build/eco/flow/reports/apply.txt),
 # sorted by name.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the gates listed drove only the old next-state logic of the 413 changed register inputs, and the sweep removes them once those inputs move to their new cones"
+reason = "the gates listed drove only the old next-state logic of the 423 changed register inputs, and the sweep removes them once those inputs move to their new cones"
 except = [
   "g_lane[0].u_tx_lane.i_q[0]_INVx1_ASAP7_75t_R_Y",
   "g_lane[0].u_tx_lane.i_q[10]_INVx1_ASAP7_75t_R_Y",
@@ -244,6 +244,7 @@ except = [
   "place4578",
   "place4580",
   "place4581",
+  "place5982",
   "place6012",
   "place6013",
   "place6014",
@@ -601,7 +602,10 @@ except = [
   "u_fft.u_split.rotate_q_reg_D_NOR2x1_ASAP7_75t_R_Y",
   "u_fft.u_split.self_q_reg_D_OAI21x1_ASAP7_75t_R_Y",
   "u_fft.u_split.self_q_reg_D_OAI21x1_ASAP7_75t_R_Y_B_INVx1_ASAP7_75t_R_Y",
+  "u_fft.u_stage0.active_q_reg_D_AND2x2_ASAP7_75t_R_Y",
+  "u_fft.u_stage0.active_q_reg_QN_INVx1_ASAP7_75t_R_A_Y_OA21x2_ASAP7_75t_L_A1",
   "u_fft.u_stage0.first_o_reg_D_NOR2x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage0.g_general.first_q_reg_D_AND4x1_ASAP7_75t_SL_Y",
   "u_fft.u_stage0.index_q[0]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
   "u_fft.u_stage0.index_q[1]_reg_D_AND2x2_ASAP7_75t_R_Y",
   "u_fft.u_stage0.index_q[2]_reg_D_AND3x1_ASAP7_75t_R_Y",
@@ -618,9 +622,12 @@ except = [
   "u_fft.u_stage0.position_q[5]_reg_D_AND3x1_ASAP7_75t_R_Y",
   "u_fft.u_stage0.rotate_reg_D_AOI211x1_ASAP7_75t_R_Y",
   "u_fft.u_stage0.valid_o_reg_D_NOR2x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage0.valid_o_reg_D_NOR2x1_ASAP7_75t_R_Y_B_INVx1_ASAP7_75t_R_A",
   "u_fft.u_stage1.active_q_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage1.active_q_reg_D_OA21x2_ASAP7_75t_R_Y_B_AOI21x1_ASAP7_75t_R_Y",
   "u_fft.u_stage1.first_o_reg_D_NOR2x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage1.g_general.first_q_reg_D_AND4x1_ASAP7_75t_SL_Y",
+  "u_fft.u_stage1.g_general.valid_q_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage1.index_q[0]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
   "u_fft.u_stage1.index_q[1]_reg_D_AND2x2_ASAP7_75t_R_Y",
   "u_fft.u_stage1.index_q[2]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
@@ -636,7 +643,12 @@ except = [
   "u_fft.u_stage1.position_q[5]_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage1.rotate_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
   "u_fft.u_stage1.valid_o_reg_D_NOR2x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage1.valid_o_reg_D_NOR2x1_ASAP7_75t_R_Y_B_INVx1_ASAP7_75t_R_A",
+  "u_fft.u_stage2.active_q_reg_D_AND2x2_ASAP7_75t_R_Y",
+  "u_fft.u_stage2.active_q_reg_QN_INVx1_ASAP7_75t_R_A_Y_OA21x2_ASAP7_75t_L_A1",
+  "u_fft.u_stage2.active_q_reg_QN_INVx1_ASAP7_75t_R_A_Y_OA21x2_ASAP7_75t_L_A1_B_INVx1_ASAP7_75t_R_Y",
   "u_fft.u_stage2.first_o_reg_D_NOR2x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage2.g_general.first_q_reg_D_AND4x1_ASAP7_75t_SL_Y",
   "u_fft.u_stage2.index_q[0]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
   "u_fft.u_stage2.index_q[1]_reg_D_AND2x2_ASAP7_75t_R_Y",
   "u_fft.u_stage2.index_q[3]_reg_D_AND3x1_ASAP7_75t_R_Y",
@@ -650,7 +662,10 @@ except = [
   "u_fft.u_stage2.position_q[5]_reg_D_AND3x1_ASAP7_75t_R_Y",
   "u_fft.u_stage2.rotate_reg_D_AND3x1_ASAP7_75t_R_Y",
   "u_fft.u_stage2.valid_o_reg_D_NOR2x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage3.active_q_reg_D_AND2x2_ASAP7_75t_R_Y",
+  "u_fft.u_stage3.active_q_reg_QN_INVx1_ASAP7_75t_R_A_Y_OA21x2_ASAP7_75t_L_A1",
   "u_fft.u_stage3.first_o_reg_D_NOR2x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage3.g_eighth.first_q_reg_D_AND4x1_ASAP7_75t_SL_Y",
   "u_fft.u_stage3.g_eighth.scale_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage3.index_q[0]_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage3.index_q[2]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
@@ -664,6 +679,7 @@ except = [
   "u_fft.u_stage3.position_q[1]_reg_D_NOR2x1_ASAP7_75t_R_Y",
   "u_fft.u_stage3.position_q[1]_reg_D_NOR2x1_ASAP7_75t_R_Y_B_NAND2x1_ASAP7_75t_R_Y",
   "u_fft.u_stage3.position_q[2]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
+  "u_fft.u_stage3.position_q[2]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y_C_INVx1_ASAP7_75t_R_Y",
   "u_fft.u_stage3.position_q[3]_reg_D_AND3x1_ASAP7_75t_R_Y",
   "u_fft.u_stage3.position_q[4]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
   "u_fft.u_stage3.position_q[5]_reg_D_AND3x1_ASAP7_75t_R_Y",
@@ -671,7 +687,9 @@ except = [
   "u_fft.u_stage3.valid_o_reg_D_NOR2x1_ASAP7_75t_R_Y",
   "u_fft.u_stage4.active_q_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage4.active_q_reg_D_OA21x2_ASAP7_75t_R_Y_B_AOI21x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage4.first_o_reg_D_AND4x1_ASAP7_75t_SL_Y",
   "u_fft.u_stage4.index_q[1]_reg_D_NOR3x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage4.index_q[1]_reg_D_NOR3x1_ASAP7_75t_R_Y_A_INVx1_ASAP7_75t_R_A",
   "u_fft.u_stage4.index_q[2]_reg_D_INVx1_ASAP7_75t_R_Y",
   "u_fft.u_stage4.index_q[2]_reg_D_INVx1_ASAP7_75t_R_Y_A_AO221x1_ASAP7_75t_SL_Y",
   "u_fft.u_stage4.index_q[3]_reg_D_AND4x1_ASAP7_75t_SL_Y",
@@ -686,12 +704,17 @@ except = [
   "u_fft.u_stage4.position_q[5]_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage4.rotate_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage4.rotate_reg_D_OA21x2_ASAP7_75t_R_Y_B_OA21x2_ASAP7_75t_R_Y",
+  "u_fft.u_stage4.valid_o_reg_D_OA21x2_ASAP7_75t_R_Y",
+  "u_fft.u_stage5.active_q_reg_D_OA21x2_ASAP7_75t_R_Y",
+  "u_fft.u_stage5.active_q_reg_QN_INVx1_ASAP7_75t_R_A_Y_OA21x2_ASAP7_75t_L_A1",
+  "u_fft.u_stage5.first_o_reg_D_AND4x1_ASAP7_75t_SL_Y",
   "u_fft.u_stage5.index_q[0]_reg_D_BUFx2_ASAP7_75t_R_Y_A_OA211x2_ASAP7_75t_R_Y",
   "u_fft.u_stage5.index_q[1]_reg_D_OA21x2_ASAP7_75t_R_Y",
   "u_fft.u_stage5.index_q[2]_reg_D_AND3x1_ASAP7_75t_R_Y",
   "u_fft.u_stage5.index_q[3]_reg_D_AND3x1_ASAP7_75t_R_Y",
   "u_fft.u_stage5.index_q[4]_reg_D_AND3x1_ASAP7_75t_R_Y",
   "u_fft.u_stage5.index_q[5]_reg_D_AND3x1_ASAP7_75t_R_Y",
+  "u_fft.u_stage5.index_q[5]_reg_D_AND3x1_ASAP7_75t_R_Y_A_INVx1_ASAP7_75t_R_Y",
   "u_fft.u_stage5.position_q[0]_reg_D_AND2x2_ASAP7_75t_R_Y",
   "u_fft.u_stage5.position_q[1]_reg_D_AOI211x1_ASAP7_75t_R_Y",
   "u_fft.u_stage5.position_q[2]_reg_D_AND3x1_ASAP7_75t_R_Y",
@@ -747,27 +770,27 @@ except = [
   "z_frame_num[4]_OA21x2_ASAP7_75t_R_A1",
   "z_frame_num[6]_OA21x2_ASAP7_75t_R_A1",
   "z_frame_num[6]_OA21x2_ASAP7_75t_R_A1_B_BUFx2_ASAP7_75t_SL_Y_A_INVx1_ASAP7_75t_R_Y",
-  "z_frame_num[7]_OA21x2_ASAP7_75t_R_A1"
+  "z_frame_num[7]_OA21x2_ASAP7_75t_R_A1",
 ]
 
 # ------------------------------------------------------------------------------
 # Size of the change
 # ------------------------------------------------------------------------------
 
-# 413 register inputs change: the 64 counter bits of the clearing writes,
-# 214 FFT control flops, which a monitor stop clears, the 128 lane launch
+# 423 register inputs change: the 64 counter bits of the clearing writes,
+# 224 FFT control flops, which a monitor stop clears, the 128 lane launch
 # flops, which a core reset clears, the accumulator's read state and open
 # slot flag, the register port's request and acknowledge flops, the
-# accumulator gate's enable flop and one read word bit. Their cones take 809
+# accumulator gate's enable flop and one read word bit. Their cones take 819
 # gates, and the apply step's repair buffers the new loads of the long
-# reset and run nets with 166 more (run r16), 975 in all. The goal allows a
+# reset and run nets with 183 more (run r17), 1,002 in all. The goal allows a
 # tenth more for the SL stage and the router's repairs. The nets are the
-# patch's 1,829 and the 722 that the sweep removes, with a tenth more for
+# patch's 1,861 and the 745 that the sweep removes, with a tenth more for
 # held neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max    = 1070
+max    = 1100
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2810
+max    = 2860
