@@ -106,13 +106,20 @@ ECO_PIN_LAYERS =
 
 ECO_ROUTE_ENV = ECO_REPORT=$(ECO_REPORTS)/route.txt ECO_REPORTS=$(ECO_REPORTS) ECO_PIN_LAYERS="$(ECO_PIN_LAYERS)"
 
-$(eval $(call eco_inputs,7_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER DRT_END_ITER ECO_PIN_LAYERS,\
+# The route stage ends before the router's first stubborn tiles iteration
+# (the tenth). On run r17's patch that iteration grew to 41 GB in ten
+# minutes and was killed for memory, while iterations 6 to 8 had left the
+# violations at 68 (run r16: 69, 68, 68, then 62 after it). The neighbour
+# stage removes what is left.
+ECO_FIRST_ITER = 9
+
+$(eval $(call eco_inputs,7_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER DRT_END_ITER ECO_PIN_LAYERS ECO_FIRST_ITER,\
   $(SCRIPTS)/eco_route.py $(SCRIPTS)/eco_geometry.py $(ECO_FLOW)/7_1_patch.odb))
 $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
 	rm -f $(ECO_REPORTS)/route.txt $(ECO_REPORTS)/drc_route.rpt
 	ECO_STAGE=route IN_DEF=$(ECO_FLOW)/7_1_patch.def IN_DB=$(ECO_FLOW)/7_1_patch.odb OUT_DB=$@.tmp \
 	  OUT_DEF=$(ECO_FLOW)/7_2_route.def ECO_NETS=$(ECO_FLOW)/reroute.txt ECO_ROUTED=$(ECO_FLOW)/routed.txt \
-	  $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
+	  ECO_FIRST_ITER=$(ECO_FIRST_ITER) $(ECO_ROUTE_ENV) openroad -python -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS)/eco_route.py \
 	  2>&1 | tee $(ECO_LOGS)/route.log > /dev/null
 	mv $@.tmp $@
 

@@ -387,12 +387,13 @@ def near_violations(markers):
     out.close()
     line(f"  shapes within {NEAR} nm of the violations: {env['ECO_REPORTS']}/near_violations_{STAGE}{SESSION}.txt")
 
-# The route stage stops after 10 iterations, since the violations that it
-# leaves against held wires are the neighbour stage's to remove. A neighbour
+# The route stage stops after ECO_FIRST_ITER iterations, since the
+# violations that it leaves against held wires are the neighbour stage's
+# to remove. A neighbour
 # session stops after ECO_ITER: in run r12 one went from 756 violations to
 # 10 in four iterations and kept 10 to iteration 63, each of which lay
 # against a net that the session held.
-iterations = env["ECO_ITER"] if STAGE == "neighbour" else env.get("ECO_FIRST_ITER", "10")
+iterations = env["ECO_ITER"] if STAGE == "neighbour" else env["ECO_FIRST_ITER"]
 log = f"{env['ECO_REPORTS']}/drt_{STAGE}{SESSION}.log"
 # The router writes its report only at its end; ECO_DRC_STEP writes one
 # every so many iterations, to read where a run that does not converge stalls.
