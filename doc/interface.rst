@@ -545,8 +545,10 @@ while the request stays high. The outcomes are listed below.
    * - mon_rst_n during a frame transfer
      - The capture and write side stop and the write pointer keeps its
        value. The read side drops the frame in progress, marks the period
-       invalid and aligns again after the reset, so no torn frame reaches
-       the FFT. The register port is not affected.
+       invalid and aligns again after the reset. Samples of the torn frame
+       that reached the FFT are discarded there, since a frame must arrive
+       as 64 consecutive samples, so nothing of it reaches the accumulator.
+       The register port is not affected.
    * - core_rst_n during a frame transfer
      - CTRL.mon_run is cleared, so the write side stops once it sees
        mon_run low and the pointer keeps its value.
