@@ -364,13 +364,14 @@ early: $(FLOW_DIR)/3_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_gpl.odb --out $(SIGNOFF_OUT)/early
 
 # The test command: model, four-state check, the equivalence proofs of the
-# surviving mutants with their self-test, then the bench with coverage
+# surviving mutants with their self-test (on the release's RTL and on the
+# ECO's patched copy), then the bench with coverage
 # and mutants beside the flow through detailed placement, the early sign-off
 # run, the floorplan check, the scan shift simulation and the failing cases
 # of the own checks. The floorplan check reads the legalized placement,
 # because global placement leaves cells in macro halos and its repair
 # buffers unconnected to the supplies.
-ci: model_test xcheck formal formal_selftest
+ci: model_test xcheck formal formal_selftest eco_formal
 	$(MAKE) -j3 function eco_function ci_flow
 
 .PHONY: ci_flow

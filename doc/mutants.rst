@@ -227,3 +227,63 @@ in both copies, as the command's own proofs do, so a power-up state that
 differs from zero in a flop without reset is not covered. The boxed
 instances are proved to see the same inputs in both copies, but their own
 contents are not part of the proofs.
+
+5 Release 1.2
+=============
+
+The ECO's configuration draws its mutants from the patched RTL, so its
+draw differs from the release's. The figures below come from ``signoff run
+signoff/titlis_iqc_eco.toml --only lock,design,bench,coverage,mutants``
+with the bench patch of commit 72e90de: 27 of 30 caught over all modules
+(bar 26) and 18 of 20 in control logic (bar 14).
+
+The table lists the five survivors and how each is settled. The proofs of
+section 3 are run on the patched RTL by ``make eco_formal``, with their
+self-tests. Their modules are unchanged by the patch, while est and
+est_period, which hold the estimator's two, are patched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 30 37 22
+
+   * - Module
+     - Mutant
+     - Settled by
+     - Result
+   * - acc
+     - acc.sv:156, track_seen_q inverted, as in the release.
+     - Argued only. The accumulator's gate is open in every cycle while
+       CTRL.mon_run is set, and frames of one alignment reach the
+       accumulator exactly 64 cycles apart, so the flop has its right
+       value at every load. A monitor stop now clears the FFT, and every
+       stop, mon_rst_n or mon_clk stall makes the read side align again
+       and mark its first frame as a restart, which begins a new count.
+       The release's catch needed a frame waiting in the FFT behind a
+       closed gate, which the patch removes.
+     - Open: no proof, and no legal input found that shows it.
+   * - fft
+     - fft.sv:86, the next value of pending_q after the countdown stuck
+       at 1.
+     - Bench run monitor, check monitor reset in frame. A mon_clk reset
+       of the minimum length 44 to 59 cycles into the third frame of a
+       four-frame slot of constant samples, then bin 0 of that slot must
+       hold exactly its first two frames.
+     - Caught in run monitor, seed 4.
+   * - mon_fbuf
+     - mon_fbuf.sv:99, as in the release.
+     - Proof fbuf_settle on the patched RTL.
+     - Proved equivalent.
+   * - mon_capture
+     - mon_capture.sv:82, as in the release.
+     - Proof capture_write, as in the release.
+     - Open.
+   * - est_dither, est_corr
+     - est_dither.sv:107 and est_corr.sv:388, as in the release (control
+       draw).
+     - Proofs dither_window and corr_multiplicand on the patched RTL.
+     - Proved equivalent.
+
+The monitor pause check of the ECO's bench feeds samples that repeat every
+128, so that each bin's power per frame is known wherever a stop cuts the
+frame. It reads the bins of the period's last slot and requires the period
+to be valid exactly when every bin holds all of the slot's frames.

@@ -286,6 +286,16 @@ eco_xcheck: $(ECO_DIR)/sources.done
 	DESIGN_JSON=eco/design.json XCHECK_WORK=$(ECO_DIR)/xcheck tests/xcheck/run_xcheck.sh
 	DESIGN_JSON=eco/design.json XCHECK_WORK=$(ECO_DIR)/xcheck tests/xcheck/run_xcheck.sh --selftest
 
+# The release's proofs of surviving mutants, on the patched RTL. Their
+# modules are unchanged, but est and est_period, around the estimator's
+# two, are patched.
+ECO_PROOFS = fbuf_settle dither_window corr_multiplicand
+
+.PHONY: eco_formal
+eco_formal: $(ECO_DIR)/sources.done
+	$(PYTHON_EXE) tests/formal/prove.py --rtl $(ECO_DIR)/rtl --out $(FORMAL_DIR)/eco $(ECO_PROOFS)
+	$(PYTHON_EXE) tests/formal/prove.py --rtl $(ECO_DIR)/rtl --out $(FORMAL_DIR)/eco --selftest $(ECO_PROOFS)
+
 # CI: the ECO's bench, coverage and mutants beside the release's
 eco_function: $(ECO_DIR)/sources.done
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \

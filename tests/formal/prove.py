@@ -13,6 +13,17 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = "tests/formal"
 
+# Folder that the sources named rtl/ are read from: the release's RTL, or a
+# patched copy of it (--rtl)
+RTL_DIR = "rtl"
+
+
+def source_path(path):
+    if path.startswith("rtl/"):
+        return os.path.join(ROOT, RTL_DIR, path[len("rtl/"):])
+    return os.path.join(ROOT, path)
+
+
 PACKAGE = ["rtl/titlis_iqc_pkg.sv"]
 
 FBUF_FILES = PACKAGE + ["rtl/sync_bit.sv", HERE + "/boxes.sv", HERE + "/icg_box.sv"]
@@ -193,7 +204,7 @@ PROOFS = {
 def mutate(proof, edits, folder):
     copies = {}
     for path in proof["rename"]:
-        with open(os.path.join(ROOT, path)) as source:
+        with open(source_path(path)) as source:
             copies[path] = source.read().split("\n")
 
     for path, line, text, replacement in edits:
@@ -225,7 +236,7 @@ def mutate(proof, edits, folder):
 def miter_script(proof, mutants):
     gold = proof["gold"]
     gate = gold + "_mutant"
-    sources = " ".join([os.path.join(ROOT, path) for path in proof["files"]] + mutants)
+    sources = " ".join([source_path(path) for path in proof["files"]] + mutants)
     tops = " ".join(f"--top {top}" for top in [gold, gate] + proof.get("harness_modules", []))
     lines = [f"read_slang --keep-hierarchy {sources} {tops}"]
     for box in proof["boxes"]:
@@ -553,7 +564,12 @@ def main():
     parser.add_argument("--limit", type=int, default=1800)
     parser.add_argument("--depth", type=int, default=200)
     parser.add_argument("--open", action="store_true")
+    parser.add_argument("--rtl", default="rtl")
     options = parser.parse_args()
+    global RTL_DIR
+    RTL_DIR = options.rtl
+    if not os.path.isdir(os.path.join(ROOT, RTL_DIR)):
+        sys.exit(f"prove: no RTL folder {RTL_DIR}")
 
     # An open proof is one whose invariant is not yet inductive. It runs only
     # when asked for, by name or with --open, and still fails while undecided.
