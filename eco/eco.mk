@@ -132,13 +132,15 @@ $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.inputs
 # ECO_NEIGHBOUR above 0, every held net within that many nm of a routed
 # net is given back as well (runs r12, r13: 5,300 nets, of which the router
 # moved 350 to 390).
+# A session whose violations name no held net gives back the held nets near
+# them in the next (eco_give.py).
 ECO_NEIGHBOUR = 0
 ECO_PIN_AREA  = 3
 ECO_SESSIONS  = 8
 ECO_ITER      = 12
 
 $(eval $(call eco_inputs,7_3_neighbour,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER ECO_NEIGHBOUR ECO_PIN_AREA ECO_SESSIONS ECO_ITER,\
-  $(SCRIPTS)/eco_neighbour.sh $(SCRIPTS)/eco_route.py $(SCRIPTS)/eco_corner.py $(SCRIPTS)/eco_geometry.py \
+  $(SCRIPTS)/eco_neighbour.sh $(SCRIPTS)/eco_route.py $(SCRIPTS)/eco_give.py $(SCRIPTS)/eco_corner.py $(SCRIPTS)/eco_geometry.py \
   $(ECO_FLOW)/7_2_route.odb $(ECO_START)))
 $(ECO_FLOW)/7_3_neighbour.odb: $(ECO_FLOW)/7_3_neighbour.inputs
 	IN_DEF=$(ECO_FLOW)/7_2_route.def IN_DB=$(ECO_FLOW)/7_2_route.odb ECO_NETS=$(ECO_FLOW)/routed.txt \

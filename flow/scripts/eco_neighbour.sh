@@ -19,7 +19,7 @@ out=$1
 sessions=$2
 iterations=$3
 reports=$ECO_REPORTS
-rm -f "$reports"/drc_neighbour*.rpt "$reports"/corner_neighbour*.rpt "$out.tmp"
+rm -f "$reports"/drc_neighbour*.rpt "$reports"/corner_neighbour*.rpt "$reports"/give_neighbour*.rpt "$out.tmp"
 
 check_corners() {
   START_DB=$ECO_START IN_DB=$out.tmp OUT_DB=$out.corner ECO_REPORT=$ECO_REPORT \
@@ -28,6 +28,17 @@ check_corners() {
   status=$?
   rm -f "$out.corner"
   return $status
+}
+
+# A session's report that names no held net would repeat the session: the
+# held nets near its violations are named instead (eco_give.py), and the
+# stage fails where there are none.
+give_more() {
+  GIVE_REPORT=$1 GIVE_NEAR=${2:-} GIVE_OUT=$reports/give_neighbour$session.rpt ECO_GIVE_FROM="$give" \
+    openroad -python -exit -no_splash "$SCRIPTS"/eco_give.py > "$ECO_LOGS"/give$session.log 2>&1 || exit 1
+  give="$give $1"
+  [ -s "$reports"/give_neighbour$session.rpt ] && give="$give $reports/give_neighbour$session.rpt"
+  return 0
 }
 
 give=""
@@ -47,11 +58,11 @@ for session in $(seq 1 "$sessions"); do
       > "$ECO_LOGS"/neighbour$session.log 2>&1; then
     check_corners "$session" && { mv "$out.tmp" "$out"; exit 0; }
     grep -q "srcs:" "$reports"/corner_neighbour$session.rpt || exit 1
-    give="$give $reports/corner_neighbour$session.rpt"
     rm -f "$out.tmp"
+    give_more "$reports"/corner_neighbour$session.rpt
   else
     grep -q "srcs:" "$reports"/drc_neighbour$session.rpt || exit 1
-    give="$give $reports/drc_neighbour$session.rpt"
+    give_more "$reports"/drc_neighbour$session.rpt "$reports"/near_violations_neighbour$session.txt
   fi
 done
 echo "the neighbour stage did not end in $sessions sessions"
