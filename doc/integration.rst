@@ -398,12 +398,13 @@ does not measure passes on the same final database, so release 1.1 is
 signed off. Run r08 closes the two misses of release 1.0, core_clk skew and
 the east window at SS. The items below stay open.
 
-- Release 1.2's ECO routes in place: its run r14, built in the working
-  repository, passes sign-off and the own checks on its final database
-  (TITLIS-IQC runs, run r14), but release 1.2 is not yet made, since one
-  uninterrupted ``make signoff`` of both configurations in a clean clone
-  is still to be run. What release 1.2 changes for software is in
-  section 4.
+- Release 1.2's ECO with the four port mends routes in place: its run
+  r17, made on run r16's clean-clone rebuild of release 1.1, passes
+  sign-off at every corner in both modes and every own check on its final
+  database (TITLIS-IQC runs, run r17), but
+  release 1.2 is not yet made, since one uninterrupted ``make signoff`` of
+  both configurations in a clean clone is still to be run. What release
+  1.2 changes for software is in section 4.
 - The mon_capture mutant survives. It is argued to change no output that a
   legal input reaches, but its equivalence proof with an invariant ends
   undecided, because the invariant is not yet inductive (TITLIS-IQC

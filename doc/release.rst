@@ -50,33 +50,32 @@ the release's final database. The ECO has its own sign-off configuration,
 ``signoff/titlis_iqc_eco.toml``, with the same limits, a [frozen] table
 that keeps ports, pins, pin order, outline, clock tree and placement, and
 two goals on the size of the change, derived from the patch before it is
-routed. 413 register inputs change: the 64 counter bits of the clearing
-writes, 214 FFT control flops, 128 lane launch flops, the accumulator's
+routed. 423 register inputs change: the 64 counter bits of the clearing
+writes, 224 FFT control flops, 128 lane launch flops, the accumulator's
 read state and open slot flag, the register port's request and acknowledge
 flops, the accumulator gate's enable and one read word bit. Their cones
-take 809 gates, the apply step's repair adds 166 cells, and the goal
-allows 1,070 cells added. The routed nets are the 1,829 whose pins the
-patch changes and the 722 that the sweep removes, and the goal allows
-2,810 rerouted, a tenth more for held neighbours that the router moves.
+take 819 gates, the apply step's repair adds 183 cells, and the goal
+allows 1,100 cells added. The routed nets are the 1,861 whose pins the
+patch changes and the 745 that the sweep removes, and the goal allows
+2,860 rerouted, a tenth more for held neighbours that the router moves.
 
-Run r16 rebuilt release 1.1 in a clean clone, whose sign-off and own
-checks passed with run r10's figures, and made the ECO on it with the
-scripts of commit 6b4d182 (TITLIS-IQC runs, run r16). Its ECO sign-off
-ended ``SIGNOFF FAIL titlis_iqc_eco: 26 passed; failed: equiv, rtl,
-routing``. Setup is +18.3 ps at func SS and +46.8 ps at shift SS, hold
-+8.3 ps at FF, IR drop 1.06%, with 975 cells added, 722 removed, 1 resized
-(a lane flop swapped to LVT for slew), 0 moved and 2,612 nets rerouted.
-The equivalence checks find 10 FFT control registers that the patch left
-with release 1.1's logic, so in that layout a monitor stop does not clear
-them. The patch script now finds them (commit d00262d), and the ECO must be
-made again from its patch stage. The routing check finds one M2 corner
-spacing pair at one of those registers' own pins. Release 1.2's hand-off
-views in ``views/release_1_2`` are still those of the ECO before the four
-mends (run r14).
+Run r17 made the ECO with the four mends on the release database that run
+r16 rebuilt in a clean clone, whose sign-off and own checks passed with
+run r10's figures (TITLIS-IQC runs, runs r16 and r17). Its ECO sign-off
+ended ``SIGNOFF PASS titlis_iqc_eco: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``. Setup is +10.2 ps at func SS and
++13.3 ps at shift SS, hold +8.3 ps at FF, IR drop 1.06% and power 90.3 mW
+at full load, with 1,002 cells added, 745 removed, 1 resized (a lane flop
+swapped to LVT for slew), 0 moved and 2,667 nets rerouted. Every own
+check passes on its final database: core_clk insertion 283.2 ps and skew
+75.2 ps, the east window at SS −17.1 to +18.5 ps and at FF −9.2 to
++7.9 ps, cells, scan shift, idle power and the four-state reset check.
+Release 1.2's hand-off views in ``views/release_1_2`` are made from r17's
+final database.
 
 Release 1.2 is not yet made: one uninterrupted ``make signoff`` of both
 configurations in a clean clone, with ``--release`` on both, is still to
-be run, since r16 took the ECO's commits into its clone as they landed.
+be run, since r17 took the ECO's commits into r16's clone as they landed.
 
 2 Release 1.1
 =============

@@ -46,6 +46,9 @@ r16    6b4d182     4      GDS        +18.3     0         +8.3      0      76,697
                                                                                         four port mends, clean
                                                                                         clone: sign-off fails
                                                                                         (equiv, rtl, routing)
+r17    c46d7d6     4      GDS        +10.2     0         +8.3      0      76,701        release 1.2 ECO made
+                                                                                        again from its patch
+                                                                                        stage: sign-off passes
 =====  ==========  =====  =========  ========  ========  ========  =====  ============  ======================
 
 The r03 slack figures are sign-off's, with extracted parasitics, over both
@@ -65,9 +68,10 @@ standard-cell area is 10,648.3 um2. The r09 figure is the flow's own at
 global route. Run r09's routed run was stopped by the kernel for want of
 memory during detailed routing (``r09_pin_buffer.rst``).
 
-``runs/signoff.csv`` holds the main figures of run r08 as ``signoff run
---record`` wrote them (``make signoff``), and sign-off's record check
-compares every later run with it. ``r05_east_pins.rst`` and ``r08_east_pins.rst`` are written by
+``runs/signoff.csv`` holds the main figures as ``signoff run --record``
+wrote them (``make signoff``): run r08's in the rows of titlis_iqc and run
+r17's in those of titlis_iqc_eco. Sign-off's record check compares every
+later run with it. ``r05_east_pins.rst`` and ``r08_east_pins.rst`` are written by
 ``flow/scripts/east_table.py`` from the pin tables of check_forwarded.
 
 The r10 figures are sign-off's, as for r08. Run r11 is the ECO of release
@@ -87,4 +91,7 @@ checks on its final database. The r15 figures are sign-off's for the same
 ECO made in a clean clone on run r10's rebuilt release database
 (``r15_eco_r10.rst``). The r16 figures are sign-off's for the ECO with the four port mends,
 made in a clean clone on its own rebuild of release 1.1, which gave r10's
-figures (``r16_eco.rst``).
+figures (``r16_eco.rst``). The r17 figures are sign-off's
+for the same ECO made again from its patch stage on r16's release
+database, with the patch script that proves each changed endpoint apart
+(``r17_eco.rst``).

@@ -30,16 +30,16 @@ titlis_iqc_eco,bench_mon_frames_dropped,0
 titlis_iqc_eco,bench_tap_update_cycles,773
 titlis_iqc_eco,bench_tx_latency_cycles,9
 titlis_iqc_eco,bench_tx_samples_per_cycle,8
-titlis_iqc_eco,cell_area_um2,10654.8
+titlis_iqc_eco,cell_area_um2,10682
 titlis_iqc_eco,core_area_um2,21765
 titlis_iqc_eco,die_area_um2,23063.9
 titlis_iqc_eco,excepted_endpoints,2912
 titlis_iqc_eco,exceptions,18
-titlis_iqc_eco,hold_slack_ns,0.009559
+titlis_iqc_eco,hold_slack_ns,0.008267
 titlis_iqc_eco,max_delays_ns,0.94118
 titlis_iqc_eco,period_ns,0.94118
-titlis_iqc_eco,power_mw,89.8375
-titlis_iqc_eco,setup_slack_ns,0.013345
-titlis_iqc_eco,synth_cells,71249
+titlis_iqc_eco,power_mw,90.28
+titlis_iqc_eco,setup_slack_ns,0.010229
+titlis_iqc_eco,synth_cells,71313
 titlis_iqc_eco,timed_endpoints,41648
-titlis_iqc_eco,wire_length_um,349980
+titlis_iqc_eco,wire_length_um,382217
